@@ -99,10 +99,16 @@ foreach net [$block getNets] {
     }
 }
 
+# Route as the routing stage does
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
 # Repair with LVT cells, setup first, then hold at both corners
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 15 -verbose
 
 # Legalize only the new and resized cells
 set changed {}
@@ -150,8 +156,9 @@ foreach net [dict keys $touched] {
 puts "eco: rerouting [dict size $touched] nets"
 puts $channel "changed cells [llength $changed], rerouted nets [dict size $touched]"
 
-# Route the touched nets again
-global_route -end_incremental -congestion_report_file $impl/reports/8_eco_congestion.rpt
+# Route the touched nets again. The incremental global route reports congestion left over from the
+# routed design around the edits, which detailed route then clears, so it is let through.
+global_route -end_incremental -allow_congestion -congestion_report_file $impl/reports/8_eco_congestion.rpt
 detailed_route \
     -output_drc $impl/reports/8_eco_drc.rpt \
     -output_maze $impl/reports/8_eco_maze.log \

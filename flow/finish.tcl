@@ -11,8 +11,9 @@ foreach lib $::env(LIBS_TYPICAL) {
 read_db $impl/8_eco.odb
 set block [ord::get_db_block]
 
-# Fill every free site of the rows
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every free site of the rows, with fill of each flavour, because the filler must match its neighbours'
+# threshold implant
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # Connect the supplies of every cell, the fill too

@@ -43,20 +43,36 @@ add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.216 -pitch 4.32 -off
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $micron}]
 set core_y0 [expr {double([$core yMin]) / $micron}]
+set core_x1 [expr {double([$core xMax]) / $micron}]
+set core_y1 [expr {double([$core yMax]) / $micron}]
 set pad_pitch 20.0
 set first_pad 10.0
 set strap_width 0.288
 set strap_pitch 0.448
-for {set k 0} {$k < 5} {incr k} {
-    set offset [expr {$strap_pitch * ($k + 0.5)}]
-    add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $pad_pitch -nets VDD \
-        -offset [expr {$first_pad - $offset - $core_y0}]
-    add_pdn_stripe -grid core -layer M6 -width $strap_width -pitch $pad_pitch -nets VSS \
-        -offset [expr {$first_pad + $offset - $core_y0}]
-    add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $pad_pitch -nets VDD -extend_to_boundary \
-        -offset [expr {$first_pad - $offset - $core_x0}]
-    add_pdn_stripe -grid core -layer M7 -width $strap_width -pitch $pad_pitch -nets VSS -extend_to_boundary \
-        -offset [expr {$first_pad + $offset - $core_x0}]
+
+proc add_group {layer centre origin pitch args} {
+    for {set k 0} {$k < 5} {incr k} {
+        set offset [expr {$::strap_pitch * ($k + 0.5)}]
+        add_pdn_stripe -grid core -layer $layer -width $::strap_width -pitch $pitch -nets VDD \
+            -offset [expr {$centre - $offset - $origin}] {*}$args
+        add_pdn_stripe -grid core -layer $layer -width $::strap_width -pitch $pitch -nets VSS \
+            -offset [expr {$centre + $offset - $origin}] {*}$args
+    }
+}
+add_group M6 $first_pad $core_y0 $pad_pitch
+add_group M7 $first_pad $core_x0 $pad_pitch -extend_to_boundary
+
+# Add one more group midway between the last pad row or column and the north or east core edge where that
+# edge lies over half a pad pitch beyond it. The macros in those corners would otherwise hang on the M6
+# or M7 group of a single pad row or column.
+set half_group [expr {4.5 * $strap_pitch + $strap_width / 2}]
+foreach {layer origin edge} [list M6 $core_y0 $core_y1 M7 $core_x0 $core_x1] {
+    set last [expr {$first_pad + $pad_pitch * floor(($edge - $half_group - $first_pad) / $pad_pitch)}]
+    if {$edge - $last > $pad_pitch / 2} {
+        set centre [expr {0.016 + 0.032 * round((($last + $edge) / 2 - 0.016) / 0.032)}]
+        add_group $layer $centre $origin $pad_pitch -number_of_straps 1
+        puts [format "pdn: an edge group on %s at %.3f um, %.2f um beyond the last pad" $layer $centre [expr {$centre - $last}]]
+    }
 }
 
 # Join the layers. The V6 bars get a pitch of 0.08 um, because pdngen packs them 34 nm apart and the

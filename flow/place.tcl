@@ -67,6 +67,10 @@ if {[info exists ::env(PLACE_TRIAL)] && $::env(PLACE_TRIAL)} {
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
         -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable -apply_ndr none
+    # Time the ports from the built tree, as the constraints do once it exists
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+    unset_case_analysis [get_ports {scan_en test_mode}]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     repair_timing -hold -hold_margin 20 -max_buffer_percent 40

@@ -31,17 +31,12 @@ set hclk_chains [expr {max(1, round(double($chain_count) * $hclk_count / $total)
 set clk_chains [expr {$chain_count - $hclk_chains}]
 puts "scan: $clk_count clk flops on $clk_chains chains, $hclk_count hclk flops on $hclk_chains chains"
 
-proc location {inst} {
-    lassign [$inst getLocation] x y
-    return [list $x $y $inst]
-}
-
 # Cut a domain into horizontal bands of equal count, south to north, and run each band east along its
 # lower half and back west along its upper half, so that both ends lie at the west edge near the scan pins
 proc band_chains {flops count} {
     set placed {}
     foreach inst $flops {
-        lappend placed [location $inst]
+        lappend placed [concat [$inst getLocation] $inst]
     }
     set placed [lsort -integer -index 1 $placed]
     set chains {}

@@ -421,6 +421,7 @@ proc clock_root {iterm} {
     }
     return ""
 }
+
 # Follow a net through buffers and inverters that placement added, to the next flop's SI or to scan_out
 proc chain_step {net output} {
     set next ""
@@ -452,6 +453,7 @@ proc chain_step {net output} {
     }
     return [list $next $ended]
 }
+
 set sync_pattern {(^|\.)u_[^.]*sync[^.]*\.stage[12]_q}
 set chained {}
 set lengths {}

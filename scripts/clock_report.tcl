@@ -33,6 +33,10 @@ if {[ord::get_db_block] eq "NULL"} {
         puts "clock_report: extracting parasitics of the routed database"
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+        set spef $report_dir/clock_report.spef
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
     } else {
         set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
         set_wire_rc -clock -layer M5

@@ -2,12 +2,13 @@
 read_db $::env(PICTURE_ODB)
 set picture $::env(PICTURE_PNG)
 
-# Show cells, macros, pins and the top straps, without signal wires or the lower grid
+# Show the macros, the pins and the placement density, without wires or the grid
 set options {}
 foreach {control visible} {
     "Layers/*" false
-    "Layers/M6" true
-    "Layers/M7" true
+    "Heat Maps/Placement Density" true
+    "Nets/Power" false
+    "Nets/Ground" false
     "Nets/Signal" false
     "Nets/Clock" false
     "Instances/Physical/*" false

@@ -23,12 +23,15 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
-    # Read the DEF with the kit's layer map. The LEF files are given with absolute paths, because the
+    # Read the DEF with the kit's layer map, whose lines are KLayout mapping expressions. The LEF files are given with absolute paths, because the
     # technology's own paths count from the DEF's folder and a miss there drops every via with a warning only.
     technology = db.Technology()
     technology.load(str(args.tech))
     options = technology.load_layout_options
-    options.lefdef_config.map_file = str(args.map.resolve())
+    layer_map = db.LayerMap()
+    for index, entry in enumerate(line.strip() for line in args.map.read_text().splitlines() if line.strip()):
+        layer_map.map(entry, index)
+    options.lefdef_config.layer_map = layer_map
     options.lefdef_config.lef_files = [str(lef.resolve()) for lef in args.lef]
     options.lefdef_config.read_lef_with_def = False
     layout = db.Layout()

@@ -134,13 +134,6 @@
     return count;
   endfunction
 
-  function int last_request_of(bit [15:0] rid);
-    for (int i = request_log.size() - 1; i >= 0; i--)
-      if (request_log[i][51:36] == rid)
-        return i;
-    return -1;
-  endfunction
-
   function bit stream_inside(stream_def s);
     bit [37:0] key;
     key = iommu_model::stream_key(s.port, s.rid, s.pv, s.pasid);
@@ -480,6 +473,25 @@
     start(CTX_BASE_MAIN);
     set_traffic(0, 100, 100, 4, 12, 100);
 
+    set_traffic(10, 80, 90, 4, 40, 80);
+    mix_bad_percent = 2;
+    build_mix(1'b0);
+    note("order: random hits, misses and faults on 12 streams");
+    random_traffic(2000, 6, 12);
+    drain(40000, "random mix");
+    check_counters("random mix");
+    set_traffic(0, 100, 100, 4, 12, 100);
+    for (int k = 0; k < 8; k++) begin
+      hit_pages.push_back(vpn_in(9'h0D4, k, k % 4));
+      void'(map_4k(12'h0C2, hit_pages[k]));
+    end
+    for (int p = 0; p < 2; p++) begin
+      hits[p] = new_stream(p, 16'h0D10 + 16'(p), 1'b1, 20'h0_0D10, 12'h0C2, 16'h0D10);
+      hit_rate(hits[p], hit_pages, 0.95, "order: hits after the random mix");
+    end
+    hit_pages.delete();
+
+    set_traffic(0, 100, 100, 4, 12, 100);
     note("order: a write with address bits 63:48 set, alone, behind a miss, and parked behind a fault");
     u = new_stream(0, 16'h0C71, 1'b1, 20'h0_0C71, 12'h0C7, 16'h0C71);
     void'(send_stream(u, 64'h0003_0000_0000_1000 | 64'(random.next())));
@@ -500,23 +512,6 @@
     drain(3000, "address fault parked behind a fault");
     check_counters("address faults");
 
-    set_traffic(10, 80, 90, 4, 40, 80);
-    mix_bad_percent = 2;
-    build_mix(1'b0);
-    note("order: random hits, misses and faults on 12 streams");
-    random_traffic(1500, 6, 12);
-    drain(40000, "random mix");
-    check_counters("random mix");
-    set_traffic(0, 100, 100, 4, 12, 100);
-    for (int k = 0; k < 8; k++) begin
-      hit_pages.push_back(vpn_in(9'h0D4, k, k % 4));
-      void'(map_4k(12'h0C2, hit_pages[k]));
-    end
-    for (int p = 0; p < 2; p++) begin
-      hits[p] = new_stream(p, 16'h0D10 + 16'(p), 1'b1, 20'h0_0D10, 12'h0C2, 16'h0D10);
-      hit_rate(hits[p], hit_pages, 0.95, "order: hits after the random mix");
-    end
-    hit_pages.delete();
 
     check_counters("order");
   endtask
@@ -574,7 +569,8 @@
       fail("the miss flood did not back up port 0");
     if (rate < 0.9)
       fail($sformatf("hitting port slowed to %0.3f writes per cycle during the other port's miss flood", rate));
-    drain(60000, "miss flood");
+    set_traffic(0, 100, 100, 4, 12, 100);
+    drain(20000, "miss flood");
   endtask
 
   // Back-pressure on every output
@@ -652,6 +648,7 @@
     int waited;
     int first_response;
     longint accepted;
+    longint taken;
     start(CTX_BASE_MAIN);
     set_traffic(0, 100, 100, 4, 14, 100);
     response_delay_min = 2;
@@ -812,7 +809,7 @@
     for (int n = 0; n < 40; n++)
       void'(send_stream(z, va_of(pages[n % 16])));
     accepted = accepted_count[0];
-    first_response = int'(accepted_count[0]);
+    taken = accepted_count[0];
     waited = 0;
     while (waited < 3000) begin
       wait_clk(50);
@@ -822,7 +819,7 @@
       accepted = accepted_count[0];
     end
     note($sformatf("fault: port 0 stalled after taking %0d more writes of the parked stream, %0d still queued",
-                   accepted_count[0] - longint'(first_response), queued(0)));
+                   accepted_count[0] - taken, queued(0)));
     if (queued(0) == 0)
       fail("the parked stream never filled the descriptor store");
     software_hold = 0;
@@ -1387,16 +1384,9 @@
 
   // Resets
 
-  realtime reset_started;
-
-  task automatic wait_until_time_ns(real length);
-    #(length - ($realtime - reset_started));
-  endtask
-
   // Asserts rst_n between clock edges for exactly the minimum length.
   task automatic core_reset(output longint released);
     #(0.37);
-    reset_started = $realtime;
     rst_n = 0;
     #(64.0);
     rst_n = 1;

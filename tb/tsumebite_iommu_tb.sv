@@ -548,6 +548,10 @@ module tsumebite_iommu_tb;
       fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
       finish_run();
     end
+    if (model.errors >= 5 && !finished) begin
+      $display("[%0d] stopping after %0d failures", cycle, model.errors);
+      finish_run();
+    end
   end
 
   // AHB protocol checks on the hclk edge
@@ -908,6 +912,7 @@ module tsumebite_iommu_tb;
       fail($sformatf("%s: traffic did not drain in %0d cycles (%0d writes inside, %0d and %0d queued, %0d reads out)",
                      what, limit, model.inside_count, queued(0), queued(1), axi_outstanding));
       model.list_inside(12);
+      finish_run();
     end else
       note($sformatf("%s drained, %0d writes left the unit so far", what, model.left_count));
   endtask
@@ -970,7 +975,7 @@ module tsumebite_iommu_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = 400000;
+      watchdog_cycles = 150000;
     random = new(64'(seed) * 64'd7919 + 64'd17);
     model = new(64'(seed));
     model.verbose = $test$plusargs("verbose");
