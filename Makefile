@@ -54,13 +54,20 @@ LIBS_FAST := $(call corner_libs,FF)
 LIBS_TYPICAL := $(call corner_libs,TT)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
+# Outline: 612 rows give the 247.86 x 165.24 um core of the frozen floorplan; empty derives it from the cell area
+CORE_ROWS ?= 612
+
+# Timing repair after the tree: 0 skips setup repair, for a trial of the later stages on a netlist that
+# misses setup by far
+SETUP_REPAIR ?= 1
+
 # Constraints by mode
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
 export THREADS FLOW_HOME PLATFORM PYTHON IMPL KIT VIEWS DESIGN_TOP RTL_FILES RTL_INCLUDES
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KLAYOUT_TECH KLAYOUT_LAYER_MAP
-export LIBS_SLOW LIBS_FAST LIBS_TYPICAL DONT_USE SDC_FUNC SDC_SHIFT
+export LIBS_SLOW LIBS_FAST LIBS_TYPICAL DONT_USE SDC_FUNC SDC_SHIFT CORE_ROWS SETUP_REPAIR
 
 # Run a stage with its log and elapsed time
 define run
@@ -127,10 +134,11 @@ $(1): $(2)
 endef
 
 $(eval $(call openroad_stage,floorplan,$(IMPL)/2_floorplan.odb,$(IMPL)/1_synth.v))
-$(eval $(call openroad_stage,pdn,$(IMPL)/3_pdn.odb,$(IMPL)/2_floorplan.odb,scripts/pad_sources.py))
+$(eval $(call openroad_stage,pdn,$(IMPL)/3_pdn.odb,$(IMPL)/2_floorplan.odb,scripts/pad_sources.py signoff/tsumebite_iommu.sources.toml))
 $(eval $(call openroad_stage,scan,$(IMPL)/4_scan.odb,$(IMPL)/3_pdn.odb))
 $(eval $(call openroad_stage,place,$(IMPL)/5_place.odb,$(IMPL)/4_scan.odb,flow/scan_stitch.tcl))
-$(eval $(call openroad_stage,cts,$(IMPL)/6_cts.odb,$(IMPL)/5_place.odb,scripts/clock_report.tcl))
+$(eval $(call openroad_stage,cts,$(IMPL)/6_1_tree.odb,$(IMPL)/5_place.odb))
+$(eval $(call openroad_stage,repair,$(IMPL)/6_cts.odb,$(IMPL)/6_1_tree.odb,scripts/clock_report.tcl))
 $(eval $(call openroad_stage,route,$(IMPL)/7_route.odb,$(IMPL)/6_cts.odb))
 $(eval $(call openroad_stage,eco,$(IMPL)/8_eco.odb,$(IMPL)/7_route.odb,$(shell find eco -type f 2>/dev/null | sort)))
 $(eval $(call openroad_stage,finish,$(IMPL)/9_final.odb,$(IMPL)/8_eco.odb,$(KLAYOUT_TECH) scripts/stream_gds.py scripts/check_gds_layers.py))
@@ -227,16 +235,36 @@ ci-early: $(CI_ODB)
 
 ci: check-kit ci-bench ci-checks check-floorplan ci-early
 
-# Sign-off from a clean build
+# Sign-off from a clean build, then the project's own checks on the final database. Every check runs, and
+# the target fails when any of them failed.
+OWN_CHECKS := final-floorplan check-gds-layers clock-report xcheck scan-shift bench-figures
+
 signoff: check-kit finish views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+# Floorplan, scan-target, cell-count and SLVT checks on the final database
+final-floorplan: $(IMPL)/9_final.odb
+	$(call run,check_floorplan_final,CI_ODB=$(IMPL)/9_final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl)
+
+# Hit latency and throughput from the workload run of the bench
+bench-figures:
+	$(MAKE) -f tb/tb.mk bench-one RUN=workload
+	@grep '^FIGURE' build/tb/run.workload.log
+
+# Run a Tcl script in OpenROAD with the flow's settings, e.g. make openroad SCRIPT=report.tcl
+openroad:
+	$(OPENROAD_RUN) $(SCRIPT)
 
 clean:
 	rm -rf $(IMPL) $(VIEWS) $(KIT_FAULT) $(CI_FAULT) $(GDS_FAULT) $(FLOORPLAN_FAULT)
 
-.PHONY: all kit check-kit check-kit-fault synth floorplan pdn scan place cts route eco finish views
+.PHONY: all kit check-kit check-kit-fault synth floorplan pdn scan place cts repair route eco finish views
 .PHONY: ci ci-bench ci-checks ci-early check-floorplan check-ci-fault signoff clean
-.PHONY: clock-report check-gds-layers check-gds-fault check-floorplan-fault layout-picture
+.PHONY: final-floorplan bench-figures openroad clock-report check-gds-layers check-gds-fault check-floorplan-fault layout-picture
 
 -include tb/tb.mk
 -include model/model.mk

@@ -682,17 +682,33 @@ Core and die
 ~~~~~~~~~~~~
 
 The core must be a 3:2 rectangle, wide, in which the cells entering placement and the macros fill
-56%:
+56%. The floorplan stage derives it from the synthesized cell area, the area that scan replacement will
+add (the scan flop is larger than the plain one) and the 9,337.5 um2 of the macros:
 
-  core area = (8,000 + 9,337.5) um2 / 0.56 = 30,960 um2, so height = (30,960 / 1.5)^1/2 = 143.7 um
-  and width = 215.5 um.
+  core area = (cells + scan growth + well taps + 9,337.5 um2) / 0.56, height = (core area / 1.5)^1/2,
 
-The nearest exact 3:2 core on the ASAP7 row (0.270 um) and site (0.054 um) grid has 532 rows and 3,990
-sites, 215.46 by 143.64 um (30,949 um2), at a starting utilization of 17,337.5 / 30,949 = 56.0%. The
-core is inset 3.24 um (60 sites) from the left and right die edges and 2.16 um (8 rows) from the top
-and bottom, so that the die keeps the 3:2 ratio and the core edges fall on the M4 track grid. The die
-is 221.94 by 147.96 um. The outline is fixed at RTL freeze. If the
-synthesized cells differ from 8,000 um2 by then, the outline is derived again from the measured area.
+rounded to an even number of 0.270 um rows and to the 0.054 um site grid. The core is inset 1.62 um
+(30 sites) from the left and right die edges and 1.08 um (4 rows) from the top and bottom, so that the
+die keeps the 3:2 ratio and the core edges fall on the M4 track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 004)
+     - value
+   * - synthesized cells
+     - 11,932 um2
+   * - scan growth
+     - 1,429 um2 for 19,608 flops
+   * - core
+     - 247.86 by 165.24 um, 612 rows
+   * - die
+     - 251.10 by 167.40 um
+   * - starting utilization
+     - 55.9%
+
+The first plan assumed 8,000 um2 of cells, a 215.46 by 143.64 um core and a 221.94 by 147.96 um die.
+The outline is fixed at RTL freeze.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -807,8 +823,10 @@ Power grid
 
 Power comes from the package side on pads at a 20 um pitch in both directions. The first pad is at (10,
 10) um from the lower-left die corner, and VDD and VSS alternate as on a checkerboard (VDD where the
-column and row numbers add to an even number). The die holds 11 columns by 7 rows, 39 VDD and 38 VSS
-pads. Each pad is a feed point on every strap of its net that runs under it on M7.
+column and row numbers add to an even number). The 251.10 by 167.40 um die holds 12 columns by 8 rows,
+48 VDD and 48 VSS pads. Each pad is a feed point on every strap of its net that runs under it on M7.
+``scripts/pad_sources.py`` writes these feed points for sign-off, and the grid stage checks that each
+lies on an M7 strap of its net and that the committed list matches the die.
 
 .. list-table::
    :header-rows: 1
@@ -830,26 +848,28 @@ pads. Each pad is a feed point on every strap of its net that runs under it on M
      - 4.32 per net, 2.16 over macros
      - 18% over cells
    * - M6
-     - horizontal groups of 5 VDD and 5 VSS straps at 0.384 pitch, centred on each pad row
+     - horizontal groups of 5 VDD and 5 VSS straps at 0.448 pitch, centred on each pad row
      - 0.288
      - 20
-     - 62 of 312.5 (19.8%)
+     - 635 of 2,582 (24.6%)
    * - M7
-     - vertical groups of 3 VDD and 3 VSS straps at 0.640 pitch, centred on each pad column
-     - 0.544
+     - vertical groups of 5 VDD and 5 VSS straps at 0.448 pitch, centred on each pad column
+     - 0.288
      - 20
-     - 62 of 312.5 (19.8%)
+     - 943 of 3,872 (24.4%)
 
-Each M6 or M7 group is 3.744 um wide, and with the 0.072 um wide-metal spacing it takes 3.92 um of
-tracks in every 20 um. The VDD straps form the south half of each M6 group and the west half of each M7
-group. The widths are legal widths of the kit's width tables, and the M6 width matches the kit's wide
-via rule from M5. Vias from M6 to M7 use a cut pitch of 0.078 um, which the V6 spacing rule needs.
-Straps run over the macros, which block only M1 to M4.
+The VDD straps form the south half of each M6 group and the west half of each M7 group. The 0.288 um
+width is the one width for which the kit has bar vias from M7 to M6. Where the north or east core edge
+lies more than half a pad pitch beyond the last pad row or column, one more group is placed midway
+between the two, so that the macros in those corners do not hang on a single group. On the present die
+these edge groups lie at y = 158.16 um on M6 and x = 239.73 um on M7. Vias from M6 to M7 use a cut
+pitch of 0.08 um, which the V6 spacing rule needs. Straps run over the macros, which block only M1 to
+M4. The track figures are those the grid stage reports (run 004).
 
 Static IR-drop estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-This is an estimate made before any grid run. The limit is 3% per rail at the typical corner, 21 mV of
+This estimate was made before any grid run, for the planned grid of 3 VDD and 3 VSS straps of 0.544 um on M7 and a 221.94 by 147.96 um die. The built grid and die differ as the table above gives, and the static IR check on the routed database is the figure that counts. The limit is 3% per rail at the typical corner, 21 mV of
 drop on VDD and 21 mV of rise on VSS, each judged on its own. The VSS grid mirrors the VDD grid, so the
 figure below holds for both rails.
 

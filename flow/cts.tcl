@@ -255,63 +255,6 @@ foreach net [clock_nets $clock_roots 1] {
 }
 puts "cts: clock_trunk rule on $trunks trunk nets, $leaves leaf nets left on the default rule"
 
-# Time the ports from the built tree, as sign-off does
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair setup with LVT cells first
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-
-# Let the repair use SLVT only where LVT could not close setup
-if {[sta::worst_slack_cmd max] < 0} {
-    unset_dont_use $slvt_cells
-    set_dont_use $::env(DONT_USE)
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-    set_dont_use $slvt_cells
-}
-
-# Repair hold at both corners with LVT cells
-repair_timing -hold -hold_margin 20 -verbose
-
-# Legalize the new cells
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Count the cells and check the SLVT share
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
-    }
-}
-set slvt_share [expr {100.0 * $slvt / $cells}]
-
-# Record the figures
-set channel [open $impl/reports/6_cts.txt w]
-foreach scene {slow fast} {
-    puts $channel [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps" $scene \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]]
-}
-puts $channel [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt $slvt_share]
-close $channel
-puts "cts: [join [split [string trim [exec cat $impl/reports/6_cts.txt]] \n] {; }]"
-set clock_report_stage 6_cts
-source scripts/clock_report.tcl
-
-if {$slvt_share > 25.0} {
-    error "cts: SLVT cells are [format %.1f $slvt_share]% of the cells, over the 25% budget"
-}
-
-# Connect the supplies of the new cells
+# Connect the supplies of the tree's buffers
 global_connect
-write_db $impl/6_cts.odb
+write_db $impl/6_1_tree.odb

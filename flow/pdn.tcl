@@ -152,6 +152,12 @@ foreach net {VDD VSS} {
     puts "pdn: all $count $net feed points lie on M7 straps of $net"
 }
 
+# Sign-off reads the committed feed points, so they must be the ones this die gives
+set committed signoff/tsumebite_iommu.sources.toml
+if {![file exists $committed] || [exec cat $committed] ne [string trimright $text]} {
+    error "pdn: $committed differs from $sources; regenerate it with scripts/pad_sources.py --die $die_width $die_height"
+}
+
 # Count the M6 and M7 tracks that the straps take, a track being taken when a signal wire on it would sit
 # closer than the spacing that the strap's width calls for
 foreach {layer direction} {M6 y M7 x} {

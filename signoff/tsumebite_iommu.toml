@@ -1,4 +1,4 @@
-include = "signoff/tsumebite_iommu.limits.toml"
+include = ["signoff/tsumebite_iommu.limits.toml", "signoff/tsumebite_iommu.sources.toml"]
 design = "design.json"
 patience = 6
 
