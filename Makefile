@@ -137,7 +137,7 @@ $(eval $(call openroad_stage,floorplan,$(IMPL)/2_floorplan.odb,$(IMPL)/1_synth.v
 $(eval $(call openroad_stage,pdn,$(IMPL)/3_pdn.odb,$(IMPL)/2_floorplan.odb,scripts/pad_sources.py signoff/tsumebite_iommu.sources.toml))
 $(eval $(call openroad_stage,scan,$(IMPL)/4_scan.odb,$(IMPL)/3_pdn.odb))
 $(eval $(call openroad_stage,place,$(IMPL)/5_place.odb,$(IMPL)/4_scan.odb,flow/scan_stitch.tcl))
-$(eval $(call openroad_stage,cts,$(IMPL)/6_1_tree.odb,$(IMPL)/5_place.odb))
+$(eval $(call openroad_stage,cts,$(IMPL)/6_1_tree.odb,$(IMPL)/5_place.odb,flow/scan_order.tcl))
 $(eval $(call openroad_stage,repair,$(IMPL)/6_cts.odb,$(IMPL)/6_1_tree.odb,scripts/clock_report.tcl))
 $(eval $(call openroad_stage,route,$(IMPL)/7_route.odb,$(IMPL)/6_cts.odb))
 $(eval $(call openroad_stage,eco,$(IMPL)/8_eco.odb,$(IMPL)/7_route.odb,$(shell find eco -type f 2>/dev/null | sort)))

@@ -255,6 +255,9 @@ foreach net [clock_nets $clock_roots 1] {
 }
 puts "cts: clock_trunk rule on $trunks trunk nets, $leaves leaf nets left on the default rule"
 
+# Order the scan chains by clock leaf
+source flow/scan_order.tcl
+
 # Connect the supplies of the tree's buffers
 global_connect
 write_db $impl/6_1_tree.odb

@@ -26,6 +26,23 @@ set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
 set_wire_rc -clock -layer M5
+
+# Buffer every port but the clocks, which have their pin buffers from the tree. buffer_ports skips inputs
+# under case analysis, so the test controls get theirs one by one where it left them out.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach name {scan_en test_mode} {
+    set bterm [$block findBTerm $name]
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+        -buffer_name ${name}_pin_buffer -net_name ${name}_pin
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
