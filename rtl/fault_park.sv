@@ -22,6 +22,7 @@ module fault_park
   input  logic                          park_valid,
   input  logic [SLOT_BITS-1:0]          park_slot,
   input  logic [112:0]                  park_desc,
+  input  logic [5:0]                    park_extra,
   output logic                          park_ready,
   input  logic [SLOTS-1:0]              slot_pb_pending,
 
@@ -34,6 +35,7 @@ module fault_park
   output logic [112:0]                  replay_desc,
   output logic [SLOT_BITS-1:0]          replay_slot,
   output logic [1:0]                    replay_force,
+  output logic [5:0]                    replay_extra,
   input  logic [1:0]                    replay_ready,
 
   input  logic [1:0]                    rpl_valid,
@@ -67,6 +69,10 @@ module fault_park
   localparam int STREAM_BITS = 38;
   localparam int PAGE_BITS   = 36;
   localparam int DESC_BITS   = DESC_PORT + 1;
+
+  // Address-fault status and VA[51:48] above the next pointer
+  localparam int EXTRA_LSB = DESC_NEXT_MSB + 1;
+  localparam int EXTRA_MSB = EXTRA_LSB + 5;
 
   localparam logic [1:0] OUTCOME_LEFT = 2'd0;
 
@@ -236,7 +242,7 @@ module fault_park
   assign store_ce = read_go || park_fire;
   assign store_we = park_fire;
   assign store_addr = read_go ? slot_head[read_pick] : slot_tail[park_slot];
-  assign store_wdata = {{(127 - DESC_NEXT_MSB){1'b0}}, spare_index, park_desc};
+  assign store_wdata = {{(127 - EXTRA_MSB){1'b0}}, park_extra, spare_index, park_desc};
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -274,6 +280,7 @@ module fault_park
 
   always_ff @(posedge replay_clk) begin
     replay_desc <= store_rdata[DESC_BITS-1:0];
+    replay_extra <= store_rdata[EXTRA_MSB:EXTRA_LSB];
     replay_slot <= read_slot;
     replay_force <= slot_fail[read_slot] ? FORCE_FAULTED : slot_force[read_slot];
   end

@@ -53,7 +53,7 @@ module pending_buffer
   output logic [1:0]                    release_valid,
   output logic [255:0]                  release_header,
   output logic [1:0]                    release_drain,
-  output logic [1:0]                    leave,
+  output logic [3:0]                    leave,
 
   // Walk end broadcast
   input  logic                          wdone_valid,
@@ -228,7 +228,7 @@ module pending_buffer
       .slot_pending    (half_slot_pending[h]),
       .drain_snapshot  (drain_snapshot),
       .drain_pending   (half_drain_pending[h]),
-      .leave           (leave[h])
+      .leave           (leave[2*h +: 2])
     );
   end
 

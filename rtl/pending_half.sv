@@ -100,7 +100,7 @@ module pending_half
   output logic [SLOTS-1:0]            slot_pending,
   input  logic                        drain_snapshot,
   output logic                        drain_pending,
-  output logic                        leave
+  output logic [1:0]                  leave
 );
 
   localparam int N = PB_PER_PORT;
@@ -687,7 +687,9 @@ module pending_half
       if (valid_q[e] && drain_q[e])
         drain_pending = 1'b1;
     end
-    leave = |leaving;
+
+    // Count a release and a store move that leave in one cycle as two
+    leave = 2'(sel_release) + 2'(park_take);
   end
 
 endmodule

@@ -97,7 +97,7 @@ module translate_pipe
   output logic                        rlo_same_2m,
   output logic                        rlo_same_4k,
   input  logic                        pb_release,
-  input  logic                        pb_leave,
+  input  logic [1:0]                  pb_leave,
   output logic                        release_allowed,
 
   // Reservations

@@ -325,9 +325,7 @@ module tsumebite_iommu
   logic                  park_valid;
   logic [2:0]            park_slot;
   logic [112:0]          park_desc;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]            park_extra;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                  park_ready;
   logic [SLOTS-1:0]      slot_pb_pending;
   logic [SLOTS-1:0]      pb_slot_pending;
@@ -341,9 +339,6 @@ module tsumebite_iommu
   logic [5:0]            rpl_slot;
   logic [3:0]            rpl_kind;
   logic [2*WALK_INDEX_WIDTH-1:0] rpl_walk;
-
-  // Descriptor bits beyond 112 are not kept yet, so a replay carries no stored force
-  assign replay_extra = 6'd0;
 
   // Bank access
   logic [1:0]   b_request;
@@ -413,7 +408,7 @@ module tsumebite_iommu
   logic [1:0]   release_valid;
   logic [255:0] release_header;
   logic [1:0]   release_drain;
-  logic [1:0]   pb_leave;
+  logic [3:0]   pb_leave;
   logic         pb_drain_pending;
 
   // Egress ports of the pipes
@@ -513,7 +508,7 @@ module tsumebite_iommu
       .rlo_same_2m      (rlo_same_2m[p]),
       .rlo_same_4k      (rlo_same_4k[p]),
       .pb_release       (release_valid[p]),
-      .pb_leave         (pb_leave[p]),
+      .pb_leave         (pb_leave[2*p +: 2]),
       .release_allowed  (release_allowed[p]),
       .store_free       (store_free),
       .peer_reserved    (reserved[6*(1-p) +: 6]),
@@ -829,6 +824,7 @@ module tsumebite_iommu
     .park_valid         (park_valid),
     .park_slot          (park_slot),
     .park_desc          (park_desc),
+    .park_extra         (park_extra),
     .park_ready         (park_ready),
     .slot_pb_pending    (slot_pb_pending),
     .slot_busy          (slot_busy),
@@ -839,6 +835,7 @@ module tsumebite_iommu
     .replay_desc        (replay_desc),
     .replay_slot        (replay_slot),
     .replay_force       (replay_force),
+    .replay_extra       (replay_extra),
     .replay_ready       (replay_ready),
     .rpl_valid          (rpl_valid),
     .rpl_slot           (rpl_slot),
