@@ -233,7 +233,9 @@ others. If all 8 slots are busy, the stream's entries go to ``SLOT_WAIT`` and as
 frees.
 
 Each descriptor is one 128-bit word of the ``fakeram_256x128`` macro, with the header fields and the
-index of the next entry of its list (bits 120:113). Free entries are kept in a 256-bit map with a
+index of the next entry of its list (bits 120:113). A write whose address bits 63:48 are not zero
+keeps its forced status in bits 126:125 and its address bits 51:48 in bits 124:121, so that its replay
+leaves as faulted with its full address and is never looked up. Bit 127 is unused. Free entries are kept in a 256-bit map with a
 find-first, and every slot holds one entry pre-allocated, so that each append is a single write of the
 data and the next pointer.
 

@@ -143,11 +143,14 @@ proc clock_arrival {pin scene} {
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 * 1e12}]
 }
 
-# Clock each macro from its own buffer at its pin, fed from the tree two stages above the leaf that clocks
-# most of the registers driving the macro's inputs, so that the macro leads them by up to one stage. A
-# macro clock pin is a heavy load (25 fF), which would slow a tree net and every register below it if hung
-# on the net directly. Feeding from three stages up loaded the upper trunks and delayed every register.
+# Clock each macro from its own buffer at its pin, fed from the tree above the leaf that clocks most of the
+# registers driving the macro's inputs. The feed is the lowest ungated net that the clock reaches at least
+# 70 ps before those registers' mean, so that with the buffer and its wire (about 30 ps) the macro leads
+# them by about 40 ps. A macro clock pin is a heavy load (25 fF), which would slow a tree net and every
+# register below it if hung on the net directly. A fixed climb of two stages left the data macros 10 ps
+# behind their registers, because their leaves sit behind the tree's delay buffers.
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+sta::find_timing
 set hookups {}
 set index 0
 dict for {iterm root} $macro_clocks {
@@ -167,13 +170,20 @@ dict for {iterm root} $macro_clocks {
     }
     set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
 
-    # Climb two buffer stages, and past any clock gate, so that the feed is ungated
+    # Climb from the leaf, past any clock gate, until the feed is early enough
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [clock_arrival $register slow]}]
+    }
+    set wanted [expr {$total / [llength $registers] - 70.0}]
     set feed $leaf
     set stages 0
     set ungated [clock_nets [list $root] 0]
-    while {$stages < 2 || [lsearch -exact $ungated $feed] < 0} {
+    while {$stages < 8} {
         set driver [$feed getFirstOutput]
         if {$driver eq "NULL"} break
+        set feed_time [clock_arrival [sta::find_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+        if {[lsearch -exact $ungated $feed] >= 0 && $feed_time ne "" && $feed_time <= $wanted} break
         set input ""
         foreach pin [[$driver getInst] getITerms] {
             if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
