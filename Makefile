@@ -228,7 +228,7 @@ check-ci-fault: $(CI_ODB)
 
 # Continuous integration
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
 
 ci-early: $(CI_ODB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_ODB)
