@@ -892,7 +892,46 @@
       fail("the two streams on one faulting walk did not get a slot each");
     software_hold = 0;
     drain(3000, "shared faulting page");
+    replay_meets_walk();
     check_counters("fault");
+  endtask
+
+  // A parked write to a second page is replayed while another stream walks that page.
+  task automatic replay_meets_walk();
+    stream_def r1;
+    stream_def r2;
+    bit [35:0] warm;
+    bit [35:0] first;
+    bit [35:0] second;
+    bit [127:0] request;
+    int index;
+    note("fault: a replay meeting another stream's walk of its page, at each offset from the response");
+    r1 = new_stream(0, 16'h0961, 1'b1, 20'h0_0961, 12'h096, 16'h0961);
+    r2 = new_stream(1, 16'h0962, 1'b0, 20'h0, 12'h096, 16'h0962);
+    warm = {9'h061, 9'h071, 9'h081, 9'h000};
+    void'(map_4k(12'h096, warm));
+    void'(send_stream(r1, va_of(warm)));
+    void'(send_stream(r2, va_of(warm)));
+    drain(3000, "replay offsets warm-up");
+    set_traffic(0, 100, 100, 8, 8, 100);
+    for (int offset = 0; offset < 36; offset++) begin
+      first = {9'h061, 9'h071, 9'h081, 9'(1 + 2 * offset)};
+      second = {9'h061, 9'h071, 9'h081, 9'(2 + 2 * offset)};
+      void'(unmap_leaf(r1, first));
+      void'(unmap_leaf(r1, second));
+      page_action[{12'h096, first}] = ACT_IGNORE;
+      fault_and_wait(r1, first, 2000, "replay offsets", index);
+      request = request_log[index];
+      void'(send_stream(r1, va_of(second)));
+      wait_clk(20);
+      void'(map_4k(12'h096, first));
+      respond(request, 0);
+      wait_clk(offset);
+      void'(send_stream(r2, va_of(second)));
+      drain(4000, $sformatf("replay meeting a walk, offset %0d", offset));
+      page_action.delete({12'h096, first});
+    end
+    set_traffic(0, 100, 100, 4, 14, 100);
   endtask
 
   // Invalidations racing traffic
@@ -1117,6 +1156,24 @@
       drain(3000, "context after its error cleared");
       if (request_log.size() != count)
         fail("a bus error sent a page request");
+    end
+
+    note("axi_error: context entries with a reserved bit in either beat fault without a page request");
+    for (int beat = 0; beat < 2; beat++) begin
+      e = new_stream(beat, 16'h0C20 + 16'(beat), beat[0], 20'h0_0C20, 12'h0C1, 16'h0C20);
+      if (beat == 0)
+        model.set_context(e.key(), 1'b1, e.root, e.asid, e.domain, 11'h200, 48'd0, cycle);
+      else
+        model.set_context(e.key(), 1'b1, e.root, e.asid, e.domain, 11'd0, 48'h8000_0000_0000, cycle);
+      count = request_log.size();
+      mark = model.left_by_status[FAULTED];
+      for (int k = 0; k < 2; k++)
+        void'(send_stream(e, va_of({9'h081, 9'h091, 9'h0A1, 9'h000})));
+      drain(3000, $sformatf("reserved bit in context beat %0d", beat));
+      if (model.left_by_status[FAULTED] - mark != 2)
+        fail($sformatf("%0d writes faulted on a reserved bit in context beat %0d, expected 2", model.left_by_status[FAULTED] - mark, beat));
+      if (request_log.size() != count)
+        fail("a context fault sent a page request");
     end
 
     note("axi_error: table read errors at each level");
@@ -1439,6 +1496,47 @@
     inval_pages.push_back({16'h0001, 20'h0});
   endtask
 
+  // Writes INV_CMD from the first hclk after rst_n ends until it is taken, then waits for it.
+  task automatic inval_after_reset(longint released);
+    int status;
+    int refused;
+    refused = 0;
+    model.inval_start();
+    ahb_write(INV_CMD, INV_ALL, status);
+    while (status == AHB_ERROR && refused < 16) begin
+      refused++;
+      ahb_write(INV_CMD, INV_ALL, status);
+    end
+    note($sformatf("reset_core: INV_CMD refused %0d times after rst_n, then status %0d, %0d cycles after the release",
+                   refused, status, cycle - released));
+    if (status != AHB_OKAY)
+      fail($sformatf("INV_CMD still refused %0d transfers after rst_n ended", refused));
+    wait_status(2, 1'b0, 400, "invalidation started during the tag sweep");
+    model.inval_done(cycle);
+    model.close_open(cycle);
+  endtask
+
+  // Asserts rst_n with test_mode high; the raw pin must clear the core within a cycle.
+  task automatic test_mode_reset();
+    @(negedge clk);
+    test_mode = 1'b1;
+    #(0.2);
+    rst_n = 0;
+    @(posedge clk);
+    @(posedge clk);
+    #(0.1);
+    if (rp0_req_ready || rp1_req_ready || prs_ready || axi_rready)
+      fail($sformatf("a ready output is high two cycles into rst_n in test mode (rp %b%b, prs %b, axi_r %b)",
+                     rp0_req_ready, rp1_req_ready, prs_ready, axi_rready));
+    if (fab0_valid || fab1_valid || axi_arvalid || prq_valid)
+      fail("a valid output is high two cycles into rst_n in test mode");
+    #(64.0);
+    rst_n = 1;
+    wait_clk(4);
+    test_mode = 1'b0;
+    wait_ready(1200);
+  endtask
+
   task automatic test_reset_core();
     stream_def t;
     longint before_read;
@@ -1474,6 +1572,7 @@
     response[2:0] = 3'd3;
     response[20:5] = inval_streams[0].rid;
     prs_queue.push_back(response);
+    inval_after_reset(released);
     wait_ready(1200);
     drain(3000, "first writes after rst_n");
     if (model.count_unmatched != 1)
@@ -1497,6 +1596,33 @@
       void'(send_stream(t, va_of({9'h0E1, 9'h0E2, 9'h0E3, 9'h0E4})));
       drain(1500, $sformatf("configuration sweep, reset %0d cycles in", k));
     end
+
+    note("reset_core: rst_n started in each cycle around an invalidation handshake");
+    for (int k = -20; k < 32; k++) begin
+      fork
+        begin
+          wait_clk(k < 0 ? -k : 0);
+          model.inval_start();
+          ahb_write(INV_CMD, INV_ALL, status);
+        end
+        begin
+          wait_clk(k < 24 ? (k > 0 ? k : 0) : 24 + (k - 24) * 40);
+          core_reset(released);
+        end
+      join
+      wait_status(2, 1'b0, 400, $sformatf("invalidation cut by rst_n %0d cycles in", k));
+      model.inval_done(cycle);
+      model.close_open(cycle);
+      wait_ready(1200);
+      void'(send_stream(t, va_of({9'h0E1, 9'h0E2, 9'h0E3, 9'h0E4})));
+      drain(1500, $sformatf("invalidation sweep, reset %0d cycles in", k));
+    end
+    invalidate_all();
+
+    note("reset_core: rst_n with test_mode high reaches the core without the synchronizer");
+    test_mode_reset();
+    void'(send_stream(t, va_of({9'h0E1, 9'h0E2, 9'h0E3, 9'h0E4})));
+    drain(1500, "after a reset in test mode");
 
     note("reset_core: rst_n started in each cycle of a counter read");
     for (int k = 0; k < 44; k++) begin
@@ -1714,6 +1840,348 @@
     check_counters("reset_both");
   endtask
 
+  // Invalidations timed against held walks
+
+  task automatic inval_begin(int kind, bit [11:0] asid);
+    int status;
+    bit [31:0] data;
+    reg_write(INV_ASID, {20'd0, asid});
+    model.inval_start();
+    ahb_write(INV_CMD, kind, status);
+    if (status != AHB_OKAY)
+      fail($sformatf("INV_CMD type %0d got status %0d", kind, status));
+    reg_read(STATUS, data);
+    if (!data[2])
+      fail("STATUS bit 2 clear right after an INV_CMD write");
+  endtask
+
+  // Polls STATUS bit 2 for at most limit cycles; done is 0 when the invalidation is still busy.
+  task automatic inval_end(longint limit, output bit done);
+    bit [31:0] data;
+    longint deadline;
+    deadline = cycle + limit;
+    do
+      reg_read(STATUS, data);
+    while (data[2] && cycle < deadline);
+    done = !data[2];
+    if (done) begin
+      model.inval_done(cycle);
+      model.close_open(cycle);
+    end
+  endtask
+
+  // Fails when the invalidation outlasts limit, then lets everything go and waits for it.
+  task automatic inval_bounded(longint limit, string what, output bit in_time);
+    bit done;
+    longint t0;
+    t0 = cycle;
+    inval_end(limit, done);
+    in_time = done;
+    if (done) begin
+      note($sformatf("%s: invalidation completed %0d cycles later", what, cycle - t0));
+      return;
+    end
+    fail($sformatf("%s: invalidation still busy %0d cycles later", what, cycle - t0));
+    software_hold = 0;
+    axi_hold.delete();
+    inval_end(20000, done);
+    if (!done)
+      fail($sformatf("%s: invalidation never completed", what));
+  endtask
+
+  function bit [51:0] unmap_leaf(stream_def s, bit [35:0] vpn);
+    return model.set_entry(s.root, {16'd0, vpn, 12'd0}, 1, 64'd0, cycle);
+  endfunction
+
+  task automatic expect_busy(string what);
+    bit [31:0] data;
+    reg_read(STATUS, data);
+    if (data[2])
+      note($sformatf("%s: invalidation still busy, its sweep over", what));
+    else
+      note($sformatf("%s: invalidation already complete, so this case did not reach its hazard", what));
+  endtask
+
+  // A write of the drain set that parks after the sweep (fault 31)
+  task automatic review_drain_parks();
+    stream_def s;
+    bit [35:0] warm;
+    bit [35:0] vpn;
+    bit [51:0] address;
+    int count;
+    bit in_time;
+    note("review: a write waiting on a walk when the sweep ends parks; the invalidation does not wait for its response");
+    s = new_stream(0, 16'h0A31, 1'b1, 20'h0_0A31, 12'h0A3, 16'h0A31);
+    warm = {9'h041, 9'h051, 9'h061, 9'h000};
+    void'(map_4k(12'h0A3, warm));
+    isolated(s, warm, 5, "drain and park warm-up");
+    vpn = {9'h041, 9'h051, 9'h061, 9'h071};
+    address = unmap_leaf(s, vpn);
+    hold_word(address);
+    software_hold = 1;
+    count = request_log.size();
+    void'(send_stream(s, va_of(vpn)));
+    void'(send_stream(s, va_of(warm)));
+    wait_reads(address, 1, 1000, "walk of the unmapped page");
+    inval_begin(INV_ASID_ONLY, 12'h0A3);
+    wait_clk(1500);
+    expect_busy("drain and park");
+    release_word(address);
+    wait_until_requests(count + 1, 1000, "page request of the write that parked");
+    inval_bounded(1500, "write parked after the sweep", in_time);
+    if (in_time && !stream_inside(s))
+      fail("the parked writes left before their page response");
+    software_hold = 0;
+    drain(3000, "write parked after the sweep");
+  endtask
+
+  // Writes that wait for a slot, or park, after the sweep (fault 33)
+  task automatic review_drain_slot_wait();
+    stream_def held [8];
+    stream_def waiting;
+    stream_def late;
+    bit [35:0] warm;
+    bit [35:0] vpn;
+    bit [51:0] address;
+    int count;
+    bit in_time;
+    note("review: eight slots held, one stream waiting for a slot and one more faulting after the sweep");
+    warm = {9'h042, 9'h052, 9'h062, 9'h000};
+    void'(map_4k(12'h0A4, warm));
+    for (int j = 0; j < 8; j++) begin
+      held[j] = new_stream(j % 2, 16'h0A40 + 16'(j), j[1], 20'h0_0A40 + 20'(j), 12'h0A4, 16'h0A40 + 16'(j));
+      void'(send_stream(held[j], va_of(warm)));
+    end
+    waiting = new_stream(0, 16'h0A48, 1'b1, 20'h0_0A48, 12'h0A4, 16'h0A48);
+    late = new_stream(1, 16'h0A49, 1'b0, 20'h0, 12'h0A4, 16'h0A49);
+    void'(send_stream(waiting, va_of(warm)));
+    void'(send_stream(late, va_of(warm)));
+    drain(3000, "slot wait warm-up");
+    software_hold = 1;
+    count = request_log.size();
+    for (int j = 0; j < 8; j++) begin
+      vpn = {9'h042, 9'h052, 9'h062, 9'(9'h010 + j)};
+      void'(unmap_leaf(held[j], vpn));
+      void'(send_stream(held[j], va_of(vpn)));
+    end
+    wait_until_requests(count + 8, 3000, "eight held slots");
+    vpn = {9'h042, 9'h052, 9'h062, 9'h020};
+    address = unmap_leaf(waiting, vpn);
+    void'(send_stream(waiting, va_of(vpn)));
+    void'(send_stream(waiting, va_of(warm)));
+    wait_reads(address, 1, 1000, "walk of the stream that waits for a slot");
+    vpn = {9'h042, 9'h052, 9'h062, 9'h021};
+    address = unmap_leaf(late, vpn);
+    hold_word(address);
+    void'(send_stream(late, va_of(vpn)));
+    wait_reads(address, 1, 1000, "walk of the late stream");
+    wait_clk(100);
+    inval_begin(INV_ALL, 12'h0);
+
+    // Send writes of a waiting, a parked and a walking stream during the sweep
+    wait_clk(60);
+    void'(send_stream(waiting, va_of(warm)));
+    void'(send_stream(held[0], va_of(warm)));
+    void'(send_stream(late, va_of(warm)));
+    wait_clk(1400);
+    expect_busy("slot wait");
+    release_word(address);
+    wait_clk(100);
+    if (request_log.size() != count + 8)
+      fail($sformatf("%0d page requests with eight slots held, expected 8", request_log.size() - count));
+    inval_bounded(1500, "writes waiting for a slot after the sweep", in_time);
+    software_hold = 0;
+    drain(8000, "writes waiting for a slot after the sweep");
+  endtask
+
+  // A replay in stage T when the sweep ends goes back to its descriptor entry, to wait on its own
+  // walk or, with refault set, on a page request for its own page
+  task automatic review_drain_replay(bit refault);
+    stream_def s;
+    stream_def filler;
+    bit [11:0] asid;
+    bit [8:0] top;
+    bit [35:0] warm;
+    bit [35:0] head;
+    bit [35:0] slot_page;
+    bit [35:0] pages [$];
+    bit [51:0] holds [$];
+    bit [51:0] address;
+    bit [127:0] request;
+    int index;
+    int walks;
+    int last;
+    int steady;
+    int reads_before;
+    int count;
+    bit in_time;
+    string what;
+    if (refault)
+      what = "replay back in its descriptor entry for a new page request";
+    else
+      what = "replay back in its descriptor entry for its walk";
+    note({"review: a replay held in T by a full walk table when the sweep ends; ", what});
+    asid = refault ? 12'h0A8 : 12'h0A5;
+    top = refault ? 9'h0E8 : 9'h0E7;
+    s = new_stream(0, 16'h0A51 + 16'(refault), 1'b1, 20'h0_0A51, asid, 16'h0A51);
+    filler = new_stream(1, 16'h0A61 + 16'(refault), 1'b0, 20'h0, 12'h0A6, 16'h0A61);
+    warm = {9'h043, 9'h053, 9'h063, 9'h000};
+    void'(map_4k(asid, warm));
+    void'(map_4k(12'h0A6, {top, 9'h1FF, 9'h012, 9'h000}));
+    void'(send_stream(s, va_of(warm)));
+    void'(send_stream(filler, va_of({top, 9'h1FF, 9'h012, 9'h000})));
+    drain(3000, "replay warm-up");
+    head = {9'h043, 9'h053, 9'h063, 9'h072};
+    address = unmap_leaf(s, head);
+    page_action[{asid, head}] = ACT_IGNORE;
+    if (refault) begin
+      // Park the head while its walk is held, behind a younger write that faults elsewhere
+      slot_page = {9'h043, 9'h054, 9'h063, 9'h073};
+      void'(unmap_leaf(s, slot_page));
+      page_action[{asid, slot_page}] = ACT_IGNORE;
+      hold_word(address);
+      count = request_log.size();
+      void'(send_stream(s, va_of(head)));
+      wait_reads(address, 1, 1000, "walk of the older write");
+      void'(send_stream(s, va_of(slot_page)));
+      wait_until_requests(count + 1, 2000, "page request of the younger write");
+      request = request_log[request_log.size() - 1];
+      expect_request(request_log.size() - 1, s.rid, slot_page, 0, 1, "page request of the younger write");
+      release_word(address);
+      wait_clk(100);
+    end else begin
+      slot_page = head;
+      fault_and_wait(s, head, 2000, "replay page", index);
+      request = request_log[index];
+    end
+
+    // Fill the walk table from port 1, one walk per 1 GB region
+    for (int k = 0; k < 24; k++) begin
+      pages.push_back({top, 9'(k), 9'h012, 9'h034});
+      holds.push_back(map_4k(12'h0A6, pages[k]));
+      hold_word(holds[k]);
+    end
+    foreach (pages[k])
+      void'(send_stream(filler, va_of(pages[k])));
+    last = 0;
+    steady = 0;
+    while (steady < 200) begin
+      @(posedge clk);
+      walks = 0;
+      foreach (holds[k])
+        if (model.reads_of(holds[k]) > 0)
+          walks++;
+      steady = walks == last ? steady + 1 : 0;
+      last = walks;
+    end
+    note($sformatf("review: %0d walks held on port 1", walks));
+    if (walks < 12)
+      fail($sformatf("port 1 holds only %0d walks, fewer than the 12 walk entries", walks));
+
+    // Answer the fault; the head's replay misses and waits in T for a walk entry
+    void'(map_4k(asid, slot_page));
+    reads_before = model.reads_of(address);
+    respond(request, 0);
+    wait_clk(80);
+    if (model.reads_of(address) != reads_before)
+      fail($sformatf("the replay found a walk entry with %0d walks held", walks));
+    inval_begin(INV_ASID_ONLY, asid);
+    wait_clk(1500);
+    expect_busy(what);
+
+    // Free one entry for the replay, keep it waiting, then let the fillers go
+    if (!refault)
+      hold_word(address);
+    count = request_log.size();
+    release_word(holds[0]);
+    wait_reads(address, reads_before + 1, 1000, "walk of the replay");
+    if (refault) begin
+      wait_until_requests(count + 1, 1000, "page request of the replayed write");
+      expect_request(count, s.rid, head, 0, 1, "page request of the replayed write");
+    end
+    for (int k = 1; k < holds.size(); k++)
+      release_word(holds[k]);
+    inval_bounded(1500, what, in_time);
+    if (refault) begin
+      if (in_time && !stream_inside(s))
+        fail("the replayed writes left before their second page response");
+      void'(map_4k(asid, head));
+      respond(request_log[count], 0);
+    end else
+      release_word(address);
+    page_action.delete({asid, head});
+    page_action.delete({asid, slot_page});
+    drain(6000, what);
+  endtask
+
+  // Replays whose context fetch fails (fault 32, R2-3)
+  task automatic review_replay_context(bit bus_error);
+    stream_def s;
+    stream_def other;
+    bit [35:0] warm;
+    bit [35:0] vpn;
+    bit [51:0] address;
+    bit [127:0] request;
+    longint faulted;
+    longint errors;
+    int index;
+    int reads_before;
+    string how;
+    if (bus_error)
+      how = "read gets an error response";
+    else
+      how = "was removed";
+    note($sformatf("review: parked replays whose context %s, with a write of that context waiting on port 1", how));
+    s = new_stream(0, 16'h0A71 + 16'(bus_error), 1'b1, 20'h0_0A71, 12'h0A7, 16'h0A71);
+    other = new_stream(1, s.rid, s.pv, s.pasid, 12'h0A7, 16'h0A71);
+    warm = {9'h044, 9'h054, 9'h064, 9'h000};
+    void'(map_4k(12'h0A7, warm));
+    void'(send_stream(s, va_of(warm)));
+    void'(send_stream(other, va_of(warm)));
+    drain(3000, "context replay warm-up");
+    vpn = {9'h044, 9'h054, 9'h064, 9'(9'h070 + bus_error)};
+    void'(unmap_leaf(s, vpn));
+    page_action[{12'h0A7, vpn}] = ACT_IGNORE;
+    fault_and_wait(s, vpn, 2000, "context replay page", index);
+    request = request_log[index];
+    void'(send_stream(s, va_of(warm)));
+    void'(send_stream(s, va_of(warm)));
+    wait_clk(50);
+
+    // Break the context and drop it from the cache
+    change_acquire();
+    void'(map_4k(12'h0A7, vpn));
+    if (bus_error)
+      model.set_context_error(s.key(), 1, 1'b1, cycle);
+    else
+      model.set_context(s.key(), 1'b0, s.root, s.asid, s.domain, 11'd0, 48'd0, cycle);
+    invalidate_context(s);
+    change_lock = 0;
+
+    // Hold the fetch so that the replay and the other port's write meet on it
+    address = model.context_address(s.key());
+    reads_before = model.reads_of(address);
+    hold_word(address);
+    faulted = model.left_by_status[FAULTED];
+    errors = model.left_by_status[BUS_ERROR];
+    void'(send_stream(other, va_of(warm)));
+    wait_reads(address, reads_before + 1, 1000, "context fetch of the waiting write");
+    respond(request, 0);
+    wait_clk(60);
+    release_word(address);
+    drain(3000, "replays with a failing context");
+    if (bus_error) begin
+      if (model.left_by_status[BUS_ERROR] - errors != 4)
+        fail($sformatf("%0d writes left with bus error after the context read failed, expected 4",
+                       model.left_by_status[BUS_ERROR] - errors));
+      model.set_context_error(s.key(), 1, 1'b0, cycle);
+    end else if (model.left_by_status[FAULTED] - faulted != 4)
+      fail($sformatf("%0d writes left faulted after their context was removed, expected 4",
+                     model.left_by_status[FAULTED] - faulted));
+    note($sformatf("review: context fetched %0d times for four writes", model.reads_of(address) - reads_before));
+    page_action.delete({12'h0A7, vpn});
+  endtask
+
   // Cases of the second design review
 
   task automatic test_review();
@@ -1814,6 +2282,14 @@
     release_word(address);
     page_action.delete({12'h0A1, vpn});
     drain(4000, "pre-response walk");
+    check_counters("review cases");
+
+    review_drain_parks();
+    review_drain_slot_wait();
+    review_drain_replay(1'b0);
+    review_drain_replay(1'b1);
+    review_replay_context(1'b0);
+    review_replay_context(1'b1);
     check_counters("review");
   endtask
 
