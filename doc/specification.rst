@@ -262,6 +262,9 @@ cache is compared again. The outcome is reported from T:
    * - bus error
      - the write leaves with status bus error
 
+A replay whose context fetch faults or gets a bus error leaves with status faulted or bus error, as
+any write does whose context cannot be found, and the slot goes on with its next write.
+
 Every walk in flight when any success response is accepted is marked pre-response. A walk that began
 before the response may have read the old table, so its fault does not count against the replay.
 
@@ -284,7 +287,10 @@ arguments and runs as follows:
 #. When the sweep ends, the drain set is taken: the writes in B, R and T of both ports, in the egress
    queues and output registers, and every pending-buffer entry that is not ``SLOT_WAIT`` or ``PARK``.
 #. The invalidation completes when every write of the drain set has left, and the AHB side is
-   acknowledged.
+   acknowledged. A write of the drain set also leaves it when it is later marked ``PARK`` or
+   ``SLOT_WAIT``, or when its replay goes back to the descriptor store, because it then looks up afresh.
+   Without this rule the invalidation and the page response that the write waits for would wait on each
+   other (Protocol models, Protocol faults in the rules).
 
 A stale walk fills neither the IOTLB nor the walk cache nor the context cache and accepts no merges,
 but its waiters still take its result. Writes in stage I, in the descriptor store, or waiting for a slot
