@@ -43,7 +43,11 @@ foreach name {scan_en test_mode} {
         -buffer_name ${name}_pin_buffer -net_name ${name}_pin
 }
 
+# Buffer the test controls' nets and repair slew and load once more. Placement left scan_en as one net
+# of 19,826 pins, because its constraints hold it constant, but it switches in the shift mode.
 estimate_parasitics -placement
+repair_design
+
 report_worst_slack -max
 report_worst_slack -min
 
