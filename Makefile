@@ -136,7 +136,8 @@ endef
 $(eval $(call openroad_stage,floorplan,$(IMPL)/2_floorplan.odb,$(IMPL)/1_synth.v))
 $(eval $(call openroad_stage,pdn,$(IMPL)/3_pdn.odb,$(IMPL)/2_floorplan.odb,scripts/pad_sources.py signoff/tsumebite_iommu.sources.toml))
 $(eval $(call openroad_stage,scan,$(IMPL)/4_scan.odb,$(IMPL)/3_pdn.odb))
-$(eval $(call openroad_stage,place,$(IMPL)/5_place.odb,$(IMPL)/4_scan.odb,flow/scan_stitch.tcl))
+$(eval $(call openroad_stage,global_place,$(IMPL)/5_1_gpl.odb,$(IMPL)/4_scan.odb,flow/scan_stitch.tcl))
+$(eval $(call openroad_stage,place,$(IMPL)/5_place.odb,$(IMPL)/5_1_gpl.odb))
 $(eval $(call openroad_stage,cts,$(IMPL)/6_1_tree.odb,$(IMPL)/5_place.odb,flow/scan_order.tcl))
 $(eval $(call openroad_stage,repair,$(IMPL)/6_cts.odb,$(IMPL)/6_1_tree.odb,scripts/clock_report.tcl))
 $(eval $(call openroad_stage,route,$(IMPL)/7_route.odb,$(IMPL)/6_cts.odb))
@@ -262,7 +263,7 @@ openroad:
 clean:
 	rm -rf $(IMPL) $(VIEWS) $(KIT_FAULT) $(CI_FAULT) $(GDS_FAULT) $(FLOORPLAN_FAULT)
 
-.PHONY: all kit check-kit check-kit-fault synth floorplan pdn scan place cts repair route eco finish views
+.PHONY: all kit check-kit check-kit-fault synth floorplan pdn scan global_place place cts repair route eco finish views
 .PHONY: ci ci-bench ci-checks ci-early check-floorplan check-ci-fault signoff clean
 .PHONY: final-floorplan bench-figures openroad clock-report check-gds-layers check-gds-fault check-floorplan-fault layout-picture
 

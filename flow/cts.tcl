@@ -207,9 +207,67 @@ dict for {iterm root} $macro_clocks {
     lassign [$iterm getAvgXY] - pin_x pin_y
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    dict set hookups $iterm [list registers $registers feed $feed]
+    dict set hookups $iterm [list registers $registers feed $feed buffer $buffer]
     incr index
 }
+
+# Macro and register clock arrival of a hookup at the slow corner, in ps
+proc macro_times {iterm hookup} {
+    set macro_time [clock_arrival [sta::find_pin [[$iterm getInst] getName]/clk] slow]
+    set total 0.0
+    set registers [dict get $hookup registers]
+    foreach register $registers {
+        set total [expr {$total + [clock_arrival $register slow]}]
+    }
+    return [list $macro_time [expr {$total / [llength $registers]}]]
+}
+
+# Move the feed of a macro that leads its registers by less than 30 ps one stage up, because the wire
+# from the feed to a distant macro's buffer can take the lead that the climb allowed for. A stage is about
+# 40 ps, so a move is kept only where it brings the lead nearer to 40 ps.
+proc feed_above {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    foreach pin [[$driver getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+            return [$pin getNet]
+        }
+    }
+    return ""
+}
+proc hang {hookup net} {
+    set input [[dict get $hookup buffer] findITerm A]
+    $input disconnect
+    $input connect $net
+}
+estimate_parasitics -placement
+sta::find_timing
+set moves {}
+dict for {iterm hookup} $hookups {
+    lassign [macro_times $iterm $hookup] macro_time register_time
+    set lead [expr {$register_time - $macro_time}]
+    set above [feed_above [dict get $hookup feed]]
+    if {$lead >= 30 || $above eq ""} continue
+    hang $hookup $above
+    dict set moves $iterm [list $lead [dict get $hookup feed]]
+    dict set hookups $iterm feed $above
+}
+estimate_parasitics -placement
+sta::find_timing
+set kept 0
+dict for {iterm move} $moves {
+    lassign $move old_lead old_feed
+    lassign [macro_times $iterm [dict get $hookups $iterm]] macro_time register_time
+    if {abs($register_time - $macro_time - 40.0) > abs($old_lead - 40.0)} {
+        hang [dict get $hookups $iterm] $old_feed
+        dict set hookups $iterm feed $old_feed
+    } else {
+        incr kept
+    }
+}
+puts "cts: $kept of [dict size $moves] late macros moved one stage up"
 estimate_parasitics -placement
 sta::find_timing
 
@@ -218,19 +276,13 @@ set channel [open $impl/reports/6_cts_macros.txt w]
 puts $channel [format "%-56s %-28s %9s %13s %8s" macro "feed net" "macro ps" "registers ps" "lead ps"]
 set outside 0
 dict for {iterm hookup} $hookups {
-    set registers [dict get $hookup registers]
-    set macro [[$iterm getInst] getName]
-    set macro_time [clock_arrival [sta::find_pin $macro/clk] slow]
-    set total 0.0
-    foreach register $registers {
-        set total [expr {$total + [clock_arrival $register slow]}]
-    }
-    set register_time [expr {$total / [llength $registers]}]
+    lassign [macro_times $iterm $hookup] macro_time register_time
     set lead [expr {$register_time - $macro_time}]
     if {$lead < 30 || $lead > 50} {
         incr outside
     }
-    puts $channel [format "%-56s %-28s %9.1f %13.1f %8.1f" $macro [[dict get $hookup feed] getName] $macro_time $register_time $lead]
+    puts $channel [format "%-56s %-28s %9.1f %13.1f %8.1f" [[$iterm getInst] getName] [[dict get $hookup feed] getName] \
+        $macro_time $register_time $lead]
 }
 close $channel
 puts "cts: [dict size $hookups] macros hung on the register tree, $outside outside a lead of 30 to 50 ps"

@@ -1,4 +1,4 @@
-# Placement
+# Placement repair and legalization
 set impl $::env(IMPL)
 file mkdir $impl/reports
 suppress_message STA 1212
@@ -11,7 +11,7 @@ foreach lib $::env(LIBS_SLOW) {
 foreach lib $::env(LIBS_FAST) {
     read_liberty -corner fast $lib
 }
-read_db $impl/4_scan.odb
+read_db $impl/5_1_gpl.odb
 read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 
@@ -19,16 +19,6 @@ set block [ord::get_db_block]
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
-
-# Place timing-driven, one site of padding each side for the repair buffers to come
-set start [clock seconds]
-set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -density 0.60
-puts "place: global placement took [expr {[clock seconds] - $start}] s"
-
-# Stitch the chains on the placed flops
-source flow/scan_stitch.tcl
-write_db $impl/5_1_gpl.odb
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
