@@ -19,6 +19,16 @@ check_placement -verbose
 # Connect the supplies of every cell, the fill too
 global_connect
 
+# Rename any net that bears a port's name without being on that port. The written netlist would
+# otherwise drive the port from two nets of one name. Scan stitching left such nets before it renamed them.
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "[$bterm getName]_internal"
+        puts "finish: renamed net [$bterm getName], which is not on its port"
+    }
+}
+
 # Write the database, the DEF and the netlist without the physical-only cells
 write_db $impl/9_final.odb
 write_def $impl/9_final.def

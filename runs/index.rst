@@ -48,3 +48,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      -
      -
      - `003 <003_first_bench.rst>`_
+   * - 004
+     - 2957609 (RTL of 57e3a05)
+     - tree and hold repair, no setup repair
+     - -610
+     - see record
+     - -0.2 ps at FF after repair
+     - not routed
+     - not routed
+     - 96,738 cells
+     - `004 <004_tree_trial.rst>`_
