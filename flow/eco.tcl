@@ -105,10 +105,18 @@ set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
-# Repair with LVT cells, setup first, then hold at both corners
+# Repair with LVT cells, setup first unless the run skips setup repair, then hold at both corners. The
+# parasitics are extracted here, so a 5 ps margin over the constraints' hold uncertainty is enough.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+set setup_repair [expr {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)}]
+if {$setup_repair} {
+    repair_timing -setup -setup_margin 0 -verbose
+}
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+unset_dont_use $delay_cells
+set hold_options [expr {$setup_repair ? {} : {-allow_setup_violations}}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2 {*}$hold_options -verbose
+set_dont_use $delay_cells
 
 # Legalize only the new and resized cells
 set changed {}
