@@ -65,17 +65,19 @@ foreach scene {slow fast} {
         [dict get $before $scene max] [dict get $before $scene tns] [dict get $before $scene min]]
 }
 
-# Leave the routed database untouched when every path meets timing
+# Leave the routed database untouched when every path meets timing, or only setup fails in a run that
+# skips setup repair
+set setup_repair [expr {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)}]
 set violated 0
 foreach scene {slow fast} {
-    if {[dict get $before $scene max] < 0 || [dict get $before $scene min] < 0} {
+    if {($setup_repair && [dict get $before $scene max] < 0) || [dict get $before $scene min] < 0} {
         set violated 1
     }
 }
 if {!$violated} {
-    puts $channel "no violations, 8_eco.odb is a copy of 7_route.odb"
+    puts $channel "nothing to repair, 8_eco.odb is a copy of 7_route.odb"
     close $channel
-    puts "eco: no setup or hold violation at either corner, nothing to change"
+    puts "eco: no violation to repair at either corner, nothing to change"
     file copy -force $impl/7_route.odb $impl/8_eco.odb
     exit
 }
@@ -108,7 +110,6 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # Repair with LVT cells, setup first unless the run skips setup repair, then hold at both corners. The
 # parasitics are extracted here, so a 5 ps margin over the constraints' hold uncertainty is enough.
 global_route -start_incremental
-set setup_repair [expr {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)}]
 if {$setup_repair} {
     repair_timing -setup -setup_margin 0 -verbose
 }
