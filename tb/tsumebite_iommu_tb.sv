@@ -574,359 +574,7 @@ module tsumebite_iommu_tb;
     ahb_hresp_last = ahb_hresp;
   end
 
-  // AHB master
-
-  // Every AHB input is driven 0.1 ns after the hclk edge. Verilator lets an assignment made by a
-  // process at the edge reach the design in that same edge, which would shift each phase by one cycle.
-
-  task automatic ahb_acquire();
-    while (ahb_lock)
-      @(posedge hclk);
-    ahb_lock = 1;
-  endtask
-
-  task automatic ahb_idle();
-    ahb_hsel <= #0.1 1'b0;
-    ahb_htrans <= #0.1 2'b00;
-    ahb_hwrite <= #0.1 1'b0;
-  endtask
-
-  // One transfer from the next hclk edge; status AHB_OKAY, AHB_ERROR or AHB_ABORTED.
-  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
-                              output bit [31:0] rdata, output int status);
-    int waits;
-    ahb_acquire();
-    @(posedge hclk);
-    ahb_drive_transfer(write, address, data, size, rdata, status);
-    ahb_lock = 0;
-  endtask
-
-  // Drives an address phase now, just after an hclk edge, and completes the transfer.
-  task automatic ahb_drive_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
-                                    output bit [31:0] rdata, output int status);
-    int waits;
-    rdata = 0;
-    ahb_hsel <= #0.1 1'b1;
-    ahb_htrans <= #0.1 2'b10;
-    ahb_haddr <= #0.1 address;
-    ahb_hwrite <= #0.1 write;
-    ahb_hsize <= #0.1 size;
-    do
-      @(posedge hclk);
-    while (!ahb_hready && ahb_hresetn);
-    if (write && address == CTRL && size == 3'd2 && data[0])
-      ahb_enable = 1;
-    ahb_idle();
-    ahb_hwdata <= #0.1 data;
-    waits = 0;
-    do begin
-      @(posedge hclk);
-      waits++;
-    end while (!ahb_hreadyout && ahb_hresetn && waits < 4000);
-    if (!ahb_hresetn) begin
-      status = AHB_ABORTED;
-      return;
-    end
-    if (waits >= 4000)
-      fail($sformatf("AHB %s of %h never completed", write ? "write" : "read", address));
-    rdata = ahb_hrdata;
-    status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
-    if (write && status == AHB_OKAY && address == CTRL && size == 3'd2)
-      ahb_enable = data[0];
-  endtask
-
-  task automatic ahb_write(input bit [11:0] address, input bit [31:0] data, output int status);
-    bit [31:0] unused;
-    ahb_transfer(1'b1, address, data, 3'd2, unused, status);
-  endtask
-
-  task automatic ahb_read(input bit [11:0] address, output bit [31:0] data, output int status);
-    ahb_transfer(1'b0, address, 32'd0, 3'd2, data, status);
-  endtask
-
-  // Register access that must succeed
-  task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
-    int status;
-    ahb_write(address, data, status);
-    if (status != AHB_OKAY)
-      fail($sformatf("AHB write of %h to %h got status %0d", data, address, status));
-  endtask
-
-  task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
-    int status;
-    ahb_read(address, data, status);
-    if (status != AHB_OKAY)
-      fail($sformatf("AHB read of %h got status %0d", address, status));
-  endtask
-
-  task automatic wait_clk(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_hclk(int count);
-    repeat (count) @(posedge hclk);
-  endtask
-
-  // Configuration and invalidation
-
-  task automatic wait_status(int bit_index, bit value, int limit, string what);
-    bit [31:0] data;
-    int tries;
-    tries = 0;
-    do begin
-      reg_read(STATUS, data);
-      tries++;
-    end while (data[bit_index] != value && tries < limit);
-    if (data[bit_index] != value)
-      fail($sformatf("STATUS bit %0d stayed %0d (%s)", bit_index, data[bit_index], what));
-  endtask
-
-  task automatic configure(bit [51:0] base, bit enable);
-    model.ctx_base = base;
-    reg_write(CTX_BASE_HI, {12'd0, base[51:32]});
-    reg_write(CTX_BASE_LO, {base[31:12], 12'd0});
-    reg_write(CTRL, {31'd0, enable});
-    wait_status(1, 1'b0, 200, "configuration copy");
-  endtask
-
-  task automatic wait_ready(int limit);
-    int waited;
-    bit [31:0] status;
-    waited = 0;
-    while (!(rp0_req_ready && rp1_req_ready) && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (!(rp0_req_ready && rp1_req_ready)) begin
-      reg_read(STATUS, status);
-      fail($sformatf("root ports not ready %0d cycles after configuration, STATUS %h", limit, status));
-    end
-    else
-      note($sformatf("root ports ready, STATUS core ready expected"));
-  endtask
-
-  task automatic change_acquire();
-    while (change_lock)
-      @(posedge clk);
-    change_lock = 1;
-  endtask
-
-  // Starts an invalidation and waits for it; returns 0 when the command got an ERROR.
-  task automatic invalidate(int kind, bit [15:0] rid, bit pv, bit [19:0] pasid, bit [11:0] asid, bit [35:0] page, output bit started);
-    int status;
-    bit [31:0] data;
-    reg_write(INV_RID, {15'd0, pv, rid});
-    reg_write(INV_PASID, {12'd0, pasid});
-    reg_write(INV_ASID, {20'd0, asid});
-    reg_write(INV_PAGE_LO, page[31:0]);
-    reg_write(INV_PAGE_HI, {28'd0, page[35:32]});
-    model.inval_start();
-    ahb_write(INV_CMD, kind, status);
-    started = status == AHB_OKAY;
-    if (!started) begin
-      model.inval_done(cycle);
-      return;
-    end
-    reg_read(STATUS, data);
-    if (!data[2])
-      fail("STATUS bit 2 clear right after an INV_CMD write");
-    wait_status(2, 1'b0, 3000, "invalidation");
-    model.inval_done(cycle);
-    model.close_open(cycle);
-  endtask
-
-  task automatic invalidate_all();
-    bit started;
-    invalidate(INV_ALL, 0, 0, 0, 0, 0, started);
-    if (!started)
-      fail("invalidate-all was refused");
-  endtask
-
-  task automatic invalidate_page(bit [11:0] asid, bit [35:0] page);
-    bit started;
-    invalidate(INV_PAGE, 0, 0, 0, asid, page, started);
-    if (!started)
-      fail("page invalidation was refused");
-  endtask
-
-  task automatic invalidate_asid(bit [11:0] asid);
-    bit started;
-    invalidate(INV_ASID_ONLY, 0, 0, 0, asid, 0, started);
-    if (!started)
-      fail("ASID invalidation was refused");
-  endtask
-
-  task automatic invalidate_context(stream_def s);
-    bit started;
-    invalidate(INV_CONTEXT, s.rid, s.pv, s.pv ? s.pasid : 20'd0, 0, 0, started);
-    if (!started)
-      fail("context invalidation was refused");
-  endtask
-
-  // Counters
-
-  task automatic read_counters(output bit [31:0] values [5], output int status);
-    int one;
-    status = AHB_OKAY;
-    for (int i = 0; i < 5; i++) begin
-      ahb_read(FAULT_COUNT + 12'(4 * i), values[i], one);
-      if (one != AHB_OKAY)
-        status = one;
-    end
-  endtask
-
-  task automatic check_counters(string when);
-    bit [31:0] values [5];
-    longint expected [5];
-    string names [5];
-    int status;
-    names = '{"FAULT_COUNT", "BUS_ERROR_COUNT", "PAGE_REQUEST_COUNT", "PAGE_RESPONSE_COUNT", "UNMATCHED_COUNT"};
-    expected = '{model.count_fault, model.count_bus_error, model.count_request, model.count_response, model.count_unmatched};
-    read_counters(values, status);
-    if (status != AHB_OKAY)
-      fail($sformatf("counter read got status %0d (%s)", status, when));
-    for (int i = 0; i < 5; i++)
-      if (values[i] != 32'(expected[i]))
-        fail($sformatf("%s reads %0d, expected %0d (%s)", names[i], values[i], expected[i], when));
-    note($sformatf("counters %s: faults %0d, bus errors %0d, requests %0d, responses %0d, unmatched %0d",
-                   when, values[0], values[1], values[2], values[3], values[4]));
-  endtask
-
-  // Software behind the page request link
-
-  function bit [39:0] page_frame(bit [11:0] asid, bit [35:0] vpn);
-    bit [63:0] mix;
-    mix = {28'd0, vpn} * 64'h9e37_79b9_7f4a_7c15 ^ {52'd0, asid} * 64'hc2b2_ae3d_27d4_eb4f;
-    return {4'hB, mix[47:12]};
-  endfunction
-
-  function void respond(bit [127:0] request, int code);
-    bit [63:0] response;
-    response = '0;
-    response[2:0] = request[75:73];
-    response[4:3] = code[1:0];
-    response[20:5] = request[51:36];
-    response[40:21] = request[71:52];
-    response[41] = request[72];
-    prs_queue.push_back(response);
-  endfunction
-
-  // Repairs the entry that a page request names; returns 1 when the old entry may be cached.
-  function bit repair(bit [127:0] request);
-    bit [11:0] asid;
-    bit [63:0] va;
-    int        reason;
-    int        level;
-    bit [39:0] root;
-    bit [51:0] address;
-    bit [63:0] entry;
-    asid = request[87:76];
-    va = {16'd0, request[35:0], 12'd0};
-    reason = request[105:104];
-    level = request[107:106] + 1;
-    if (!model.asid_root.exists(asid)) begin
-      fail($sformatf("page request names ASID %h, which has no table", asid));
-      return 0;
-    end
-    root = model.asid_root[asid];
-    address = model.word_of(root, va, level);
-    entry = address == 0 ? 64'd0 : model.read_now(address);
-    case (reason)
-      1: begin
-        void'(model.set_entry(root, va, level, entry | 64'd2, cycle));
-        return 1;
-      end
-      2: begin
-        entry[6:2] = 0;
-        entry[11:8] = 0;
-        entry[63:52] = 0;
-        if (level == 4 || level == 1)
-          entry[7] = 0;
-        if (level == 3 && entry[7])
-          entry[29:12] = 0;
-        if (level == 2 && entry[7])
-          entry[20:12] = 0;
-        void'(model.set_entry(root, va, level, entry, cycle));
-        return 0;
-      end
-      default: begin
-        void'(model.map_page(root, va, 0, page_frame(asid, va[47:12]), 1'b1, cycle));
-        return 0;
-      end
-    endcase
-  endfunction
-
-  task automatic serve(bit [127:0] request);
-    int action;
-    bit cached;
-    bit [47:0] key;
-    key = {request[87:76], request[35:0]};
-    action = page_action.exists(key) ? page_action[key] : default_action;
-    case (action)
-      ACT_MAP: begin
-        change_acquire();
-        cached = repair(request);
-        if (cached)
-          invalidate_page(request[87:76], request[35:0]);
-        change_lock = 0;
-        respond(request, 0);
-      end
-      ACT_FAIL: respond(request, 2 + random.below(2));
-      ACT_INVALID: respond(request, 1);
-      ACT_SUCCESS_ONLY: respond(request, 0);
-      default: return;
-    endcase
-    if (duplicate_responses)
-      respond(request, 0);
-  endtask
-
-  task automatic software();
-    bit [127:0] request;
-    forever begin
-      @(posedge clk);
-      if (software_hold || request_queue.size() == 0 || !rst_n || request_due[0] > cycle)
-        continue;
-      request = request_queue.pop_front();
-      void'(request_due.pop_front());
-      software_busy++;
-      serve(request);
-      software_busy--;
-    end
-  endtask
-
-  // Waiting for traffic to finish
-
-  function bit idle();
-    return queued(0) == 0 && queued(1) == 0 && model.inside_count == 0 && request_queue.size() == 0 &&
-           prs_queue.size() == 0 && software_busy == 0 && axi_outstanding == 0;
-  endfunction
-
-  task automatic drain(int limit, string what);
-    int waited;
-    waited = 0;
-    while (!idle() && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (!idle()) begin
-      fail($sformatf("%s: traffic did not drain in %0d cycles (%0d writes inside, %0d and %0d queued, %0d reads out)",
-                     what, limit, model.inside_count, queued(0), queued(1), axi_outstanding));
-      model.list_inside(12);
-      finish_run();
-    end else
-      note($sformatf("%s drained, %0d writes left the unit so far", what, model.left_count));
-  endtask
-
-  task automatic wait_until_requests(int count, int limit, string what);
-    int waited;
-    waited = 0;
-    while (request_log.size() < count && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (request_log.size() < count)
-      fail($sformatf("%s: %0d page requests after %0d cycles, expected %0d", what, request_log.size(), limit, count));
-  endtask
+  // Partner rates
 
   function void set_traffic(int gap, int fab, int arready, int latency_min, int latency_max, int prq);
     for (int p = 0; p < 2; p++) begin
@@ -939,21 +587,7 @@ module tsumebite_iommu_tb;
     prq_ready_percent = prq;
   endfunction
 
-  // Resets
-
-  task automatic power_on_reset();
-    rst_n = 0;
-    ahb_hresetn = 0;
-    ahb_idle();
-    ahb_hwdata <= #0.1 32'd0;
-    ahb_haddr <= #0.1 12'd0;
-    ahb_hsize <= #0.1 3'd2;
-    wait_hclk(16 + random.below(3));
-    ahb_hresetn <= #0.1 1'b1;
-    #(0.3);
-    rst_n = 1;
-    wait_hclk(2);
-  endtask
+  // Verdict
 
   task automatic finish_run();
     finished = 1;
@@ -967,7 +601,388 @@ module tsumebite_iommu_tb;
     $finish;
   endtask
 
-  `include "tb_tests.svh"
+  // Procedures of the runs
+
+  // The procedures of the runs are methods of this class, so that Verilator compiles each as a function of
+  // its own. Module tasks are inlined into their caller, which put every run into one process that took
+  // most of the build time.
+  class bench_cases;
+
+    // AHB master
+
+    // Every AHB input is driven 0.1 ns after the hclk edge. Verilator lets an assignment made by a
+    // process at the edge reach the design in that same edge, which would shift each phase by one cycle.
+
+    task automatic ahb_acquire();
+      while (ahb_lock)
+        @(posedge hclk);
+      ahb_lock = 1;
+    endtask
+
+    task automatic ahb_idle();
+      ahb_hsel <= #0.1 1'b0;
+      ahb_htrans <= #0.1 2'b00;
+      ahb_hwrite <= #0.1 1'b0;
+    endtask
+
+    // One transfer from the next hclk edge; status AHB_OKAY, AHB_ERROR or AHB_ABORTED.
+    task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
+                                output bit [31:0] rdata, output int status);
+      int waits;
+      ahb_acquire();
+      @(posedge hclk);
+      ahb_drive_transfer(write, address, data, size, rdata, status);
+      ahb_lock = 0;
+    endtask
+
+    // Drives an address phase now, just after an hclk edge, and completes the transfer.
+    task automatic ahb_drive_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
+                                      output bit [31:0] rdata, output int status);
+      int waits;
+      rdata = 0;
+      ahb_hsel <= #0.1 1'b1;
+      ahb_htrans <= #0.1 2'b10;
+      ahb_haddr <= #0.1 address;
+      ahb_hwrite <= #0.1 write;
+      ahb_hsize <= #0.1 size;
+      do
+        @(posedge hclk);
+      while (!ahb_hready && ahb_hresetn);
+      if (write && address == CTRL && size == 3'd2 && data[0])
+        ahb_enable = 1;
+      ahb_idle();
+      ahb_hwdata <= #0.1 data;
+      waits = 0;
+      do begin
+        @(posedge hclk);
+        waits++;
+      end while (!ahb_hreadyout && ahb_hresetn && waits < 4000);
+      if (!ahb_hresetn) begin
+        status = AHB_ABORTED;
+        return;
+      end
+      if (waits >= 4000)
+        fail($sformatf("AHB %s of %h never completed", write ? "write" : "read", address));
+      rdata = ahb_hrdata;
+      status = ahb_hresp ? AHB_ERROR : AHB_OKAY;
+      if (write && status == AHB_OKAY && address == CTRL && size == 3'd2)
+        ahb_enable = data[0];
+    endtask
+
+    task automatic ahb_write(input bit [11:0] address, input bit [31:0] data, output int status);
+      bit [31:0] unused;
+      ahb_transfer(1'b1, address, data, 3'd2, unused, status);
+    endtask
+
+    task automatic ahb_read(input bit [11:0] address, output bit [31:0] data, output int status);
+      ahb_transfer(1'b0, address, 32'd0, 3'd2, data, status);
+    endtask
+
+    // Register access that must succeed
+    task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
+      int status;
+      ahb_write(address, data, status);
+      if (status != AHB_OKAY)
+        fail($sformatf("AHB write of %h to %h got status %0d", data, address, status));
+    endtask
+
+    task automatic reg_read(input bit [11:0] address, output bit [31:0] data);
+      int status;
+      ahb_read(address, data, status);
+      if (status != AHB_OKAY)
+        fail($sformatf("AHB read of %h got status %0d", address, status));
+    endtask
+
+    task automatic wait_clk(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_hclk(int count);
+      repeat (count) @(posedge hclk);
+    endtask
+
+    // Configuration and invalidation
+
+    task automatic wait_status(int bit_index, bit value, int limit, string what);
+      bit [31:0] data;
+      int tries;
+      tries = 0;
+      do begin
+        reg_read(STATUS, data);
+        tries++;
+      end while (data[bit_index] != value && tries < limit);
+      if (data[bit_index] != value)
+        fail($sformatf("STATUS bit %0d stayed %0d (%s)", bit_index, data[bit_index], what));
+    endtask
+
+    task automatic configure(bit [51:0] base, bit enable);
+      model.ctx_base = base;
+      reg_write(CTX_BASE_HI, {12'd0, base[51:32]});
+      reg_write(CTX_BASE_LO, {base[31:12], 12'd0});
+      reg_write(CTRL, {31'd0, enable});
+      wait_status(1, 1'b0, 200, "configuration copy");
+    endtask
+
+    task automatic wait_ready(int limit);
+      int waited;
+      bit [31:0] status;
+      waited = 0;
+      while (!(rp0_req_ready && rp1_req_ready) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!(rp0_req_ready && rp1_req_ready)) begin
+        reg_read(STATUS, status);
+        fail($sformatf("root ports not ready %0d cycles after configuration, STATUS %h", limit, status));
+      end
+      else
+        note($sformatf("root ports ready, STATUS core ready expected"));
+    endtask
+
+    task automatic change_acquire();
+      while (change_lock)
+        @(posedge clk);
+      change_lock = 1;
+    endtask
+
+    // Starts an invalidation and waits for it; returns 0 when the command got an ERROR.
+    task automatic invalidate(int kind, bit [15:0] rid, bit pv, bit [19:0] pasid, bit [11:0] asid, bit [35:0] page, output bit started);
+      int status;
+      bit [31:0] data;
+      reg_write(INV_RID, {15'd0, pv, rid});
+      reg_write(INV_PASID, {12'd0, pasid});
+      reg_write(INV_ASID, {20'd0, asid});
+      reg_write(INV_PAGE_LO, page[31:0]);
+      reg_write(INV_PAGE_HI, {28'd0, page[35:32]});
+      model.inval_start();
+      ahb_write(INV_CMD, kind, status);
+      started = status == AHB_OKAY;
+      if (!started) begin
+        model.inval_done(cycle);
+        return;
+      end
+      reg_read(STATUS, data);
+      if (!data[2])
+        fail("STATUS bit 2 clear right after an INV_CMD write");
+      wait_status(2, 1'b0, 3000, "invalidation");
+      model.inval_done(cycle);
+      model.close_open(cycle);
+    endtask
+
+    task automatic invalidate_all();
+      bit started;
+      invalidate(INV_ALL, 0, 0, 0, 0, 0, started);
+      if (!started)
+        fail("invalidate-all was refused");
+    endtask
+
+    task automatic invalidate_page(bit [11:0] asid, bit [35:0] page);
+      bit started;
+      invalidate(INV_PAGE, 0, 0, 0, asid, page, started);
+      if (!started)
+        fail("page invalidation was refused");
+    endtask
+
+    task automatic invalidate_asid(bit [11:0] asid);
+      bit started;
+      invalidate(INV_ASID_ONLY, 0, 0, 0, asid, 0, started);
+      if (!started)
+        fail("ASID invalidation was refused");
+    endtask
+
+    task automatic invalidate_context(stream_def s);
+      bit started;
+      invalidate(INV_CONTEXT, s.rid, s.pv, s.pv ? s.pasid : 20'd0, 0, 0, started);
+      if (!started)
+        fail("context invalidation was refused");
+    endtask
+
+    // Counters
+
+    task automatic read_counters(output bit [31:0] values [5], output int status);
+      int one;
+      status = AHB_OKAY;
+      for (int i = 0; i < 5; i++) begin
+        ahb_read(FAULT_COUNT + 12'(4 * i), values[i], one);
+        if (one != AHB_OKAY)
+          status = one;
+      end
+    endtask
+
+    task automatic check_counters(string when);
+      bit [31:0] values [5];
+      longint expected [5];
+      string names [5];
+      int status;
+      names = '{"FAULT_COUNT", "BUS_ERROR_COUNT", "PAGE_REQUEST_COUNT", "PAGE_RESPONSE_COUNT", "UNMATCHED_COUNT"};
+      expected = '{model.count_fault, model.count_bus_error, model.count_request, model.count_response, model.count_unmatched};
+      read_counters(values, status);
+      if (status != AHB_OKAY)
+        fail($sformatf("counter read got status %0d (%s)", status, when));
+      for (int i = 0; i < 5; i++)
+        if (values[i] != 32'(expected[i]))
+          fail($sformatf("%s reads %0d, expected %0d (%s)", names[i], values[i], expected[i], when));
+      note($sformatf("counters %s: faults %0d, bus errors %0d, requests %0d, responses %0d, unmatched %0d",
+                     when, values[0], values[1], values[2], values[3], values[4]));
+    endtask
+
+    // Software behind the page request link
+
+    function bit [39:0] page_frame(bit [11:0] asid, bit [35:0] vpn);
+      bit [63:0] mix;
+      mix = {28'd0, vpn} * 64'h9e37_79b9_7f4a_7c15 ^ {52'd0, asid} * 64'hc2b2_ae3d_27d4_eb4f;
+      return {4'hB, mix[47:12]};
+    endfunction
+
+    function void respond(bit [127:0] request, int code);
+      bit [63:0] response;
+      response = '0;
+      response[2:0] = request[75:73];
+      response[4:3] = code[1:0];
+      response[20:5] = request[51:36];
+      response[40:21] = request[71:52];
+      response[41] = request[72];
+      prs_queue.push_back(response);
+    endfunction
+
+    // Repairs the entry that a page request names; returns 1 when the old entry may be cached.
+    function bit repair(bit [127:0] request);
+      bit [11:0] asid;
+      bit [63:0] va;
+      int        reason;
+      int        level;
+      bit [39:0] root;
+      bit [51:0] address;
+      bit [63:0] entry;
+      asid = request[87:76];
+      va = {16'd0, request[35:0], 12'd0};
+      reason = request[105:104];
+      level = request[107:106] + 1;
+      if (!model.asid_root.exists(asid)) begin
+        fail($sformatf("page request names ASID %h, which has no table", asid));
+        return 0;
+      end
+      root = model.asid_root[asid];
+      address = model.word_of(root, va, level);
+      entry = address == 0 ? 64'd0 : model.read_now(address);
+      case (reason)
+        1: begin
+          void'(model.set_entry(root, va, level, entry | 64'd2, cycle));
+          return 1;
+        end
+        2: begin
+          entry[6:2] = 0;
+          entry[11:8] = 0;
+          entry[63:52] = 0;
+          if (level == 4 || level == 1)
+            entry[7] = 0;
+          if (level == 3 && entry[7])
+            entry[29:12] = 0;
+          if (level == 2 && entry[7])
+            entry[20:12] = 0;
+          void'(model.set_entry(root, va, level, entry, cycle));
+          return 0;
+        end
+        default: begin
+          void'(model.map_page(root, va, 0, page_frame(asid, va[47:12]), 1'b1, cycle));
+          return 0;
+        end
+      endcase
+    endfunction
+
+    task automatic serve(bit [127:0] request);
+      int action;
+      bit cached;
+      bit [47:0] key;
+      key = {request[87:76], request[35:0]};
+      action = page_action.exists(key) ? page_action[key] : default_action;
+      case (action)
+        ACT_MAP: begin
+          change_acquire();
+          cached = repair(request);
+          if (cached)
+            invalidate_page(request[87:76], request[35:0]);
+          change_lock = 0;
+          respond(request, 0);
+        end
+        ACT_FAIL: respond(request, 2 + random.below(2));
+        ACT_INVALID: respond(request, 1);
+        ACT_SUCCESS_ONLY: respond(request, 0);
+        default: return;
+      endcase
+      if (duplicate_responses)
+        respond(request, 0);
+    endtask
+
+    task automatic software();
+      bit [127:0] request;
+      forever begin
+        @(posedge clk);
+        if (software_hold || request_queue.size() == 0 || !rst_n || request_due[0] > cycle)
+          continue;
+        request = request_queue.pop_front();
+        void'(request_due.pop_front());
+        software_busy++;
+        serve(request);
+        software_busy--;
+      end
+    endtask
+
+    // Waiting for traffic to finish
+
+    function bit idle();
+      return queued(0) == 0 && queued(1) == 0 && model.inside_count == 0 && request_queue.size() == 0 &&
+             prs_queue.size() == 0 && software_busy == 0 && axi_outstanding == 0;
+    endfunction
+
+    task automatic drain(int limit, string what);
+      int waited;
+      waited = 0;
+      while (!idle() && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!idle()) begin
+        fail($sformatf("%s: traffic did not drain in %0d cycles (%0d writes inside, %0d and %0d queued, %0d reads out)",
+                       what, limit, model.inside_count, queued(0), queued(1), axi_outstanding));
+        model.list_inside(12);
+        finish_run();
+      end else
+        note($sformatf("%s drained, %0d writes left the unit so far", what, model.left_count));
+    endtask
+
+    task automatic wait_until_requests(int count, int limit, string what);
+      int waited;
+      waited = 0;
+      while (request_log.size() < count && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (request_log.size() < count)
+        fail($sformatf("%s: %0d page requests after %0d cycles, expected %0d", what, request_log.size(), limit, count));
+    endtask
+
+    // Resets
+
+    task automatic power_on_reset();
+      rst_n = 0;
+      ahb_hresetn = 0;
+      ahb_idle();
+      ahb_hwdata <= #0.1 32'd0;
+      ahb_haddr <= #0.1 12'd0;
+      ahb_hsize <= #0.1 3'd2;
+      wait_hclk(16 + random.below(3));
+      ahb_hresetn <= #0.1 1'b1;
+      #(0.3);
+      rst_n = 1;
+      wait_hclk(2);
+    endtask
+
+    `include "tb_tests.svh"
+
+  endclass
+
+  bench_cases cases;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1038,10 +1053,11 @@ module tsumebite_iommu_tb;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
     note($sformatf("test %s, seed %0d, clk period %0.3f ns, hclk phase %0.2f ns", test_name, seed, period_ns, hclk_phase_ns));
+    cases = new;
     fork
-      software();
+      cases.software();
     join_none
-    run_test();
+    cases.run_test();
     finish_run();
   end
 
