@@ -58,3 +58,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - not routed
      - 96,738 cells
      - `004 <004_tree_trial.rst>`_
+   * - 005
+     - 1984046, 907ec81
+     - testbench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `005 <005_bench_mutants.rst>`_
