@@ -241,3 +241,4 @@ clean:
 -include tb/tb.mk
 -include model/model.mk
 -include tests/xcheck/xcheck.mk
+-include tests/scan/scan.mk
