@@ -11,6 +11,7 @@ module axi_read_master (
   output logic         req_credit,
 
   // read data
+  input  logic         r_hold,
   output logic         r_valid,
   output logic [4:0]   r_id,
   output logic [63:0]  r_data,
@@ -117,7 +118,7 @@ module axi_read_master (
       ready_q      <= 1'b0;
       beat_valid_q <= 1'b0;
     end else begin
-      ready_q      <= 1'b1;
+      ready_q      <= !r_hold;
       beat_valid_q <= axi_rvalid && ready_q;
     end
   end

@@ -161,13 +161,16 @@ module iotlb_bank
   end
 
   // Track the way to replace in each set
+  // A hit and a fill of another set can meet in one cycle, so both are recorded. On one set the
+  // fill is recorded, since its way was chosen before the hit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nru_q <= '0;
-    end else if (fill_valid && !sweep_read && !sweep_write) begin
-      nru_q[fill_set] <= !fill_way;
-    end else if (lookup_valid_q && (way_hit[0] || way_hit[1])) begin
-      nru_q[lookup_set_q] <= !way_hit[0];
+    end else begin
+      if (lookup_valid_q && (way_hit[0] || way_hit[1]))
+        nru_q[lookup_set_q] <= way_hit[0];
+      if (fill_valid && !sweep_read && !sweep_write)
+        nru_q[fill_set] <= !fill_way;
     end
   end
 

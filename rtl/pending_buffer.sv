@@ -142,6 +142,7 @@ module pending_buffer
   logic                        cand_load_half;
   logic                        park_priority_q;
   logic                        fault_priority_q;
+  logic [1:0]                  half_release_allowed;
 
   for (genvar h = 0; h < 2; h++) begin : gen_half
     pending_half #(
@@ -186,7 +187,7 @@ module pending_buffer
       .rlo_walk        (rlo_walk[WALK_INDEX_WIDTH*h +: WALK_INDEX_WIDTH]),
       .rlo_same_2m     (rlo_same_2m[h]),
       .rlo_same_4k     (rlo_same_4k[h]),
-      .release_allowed (release_allowed[h]),
+      .release_allowed (half_release_allowed[h]),
       .release_valid   (release_valid[h]),
       .release_header  (release_header[128*h +: 128]),
       .release_drain   (release_drain[h]),
@@ -315,6 +316,13 @@ module pending_buffer
     cand_domain_q <= fault_domain[cand_load_half];
     cand_reason_q <= fault_reason[cand_load_half];
     cand_level_q <= fault_level[cand_load_half];
+  end
+
+  // Hold the releases of the candidate's port while its slot is requested, so that an older write of
+  // its stream cannot leave in the cycle the slot is granted
+  always_comb begin
+    for (int h = 0; h < 2; h++)
+      half_release_allowed[h] = release_allowed[h] && !(req_valid_q && cand_half_q == h[0]);
   end
 
   // Compare the candidate with the parked streams a cycle ahead of the request

@@ -184,6 +184,14 @@ module pending_half
   logic                        insert_pred_valid;
   logic [WALK_INDEX_WIDTH-1:0] tail_index;
 
+  // Older entries of a stream that was just given its slot, marked from the newest back
+  logic                        back_valid_q;
+  logic [WALK_INDEX_WIDTH-1:0] back_index_q;
+  logic [2:0]                  back_slot_q;
+  logic [WALK_INDEX_WIDTH-1:0] back_from;
+  logic                        back_pred_valid;
+  logic [WALK_INDEX_WIDTH-1:0] back_pred;
+
   // Read port
   logic [36:0]                 read_stream;
   logic [47:0]                 read_va;
@@ -240,7 +248,8 @@ module pending_half
   always_comb begin
     for (int e = 0; e < N; e++) begin
       free_vec[e] = !valid_q[e];
-      release_cand[e] = valid_q[e] && state_q[e] == PB_READY && !pred_valid_q[e] && mark_q[e] == MARK_NONE;
+      release_cand[e] = valid_q[e] && state_q[e] == PB_READY && !pred_valid_q[e] && mark_q[e] == MARK_NONE
+                        && !back_valid_q;
       park_cand[e] = valid_q[e] && mark_q[e] == MARK_PARK && !pred_valid_q[e]
                      && state_q[e] != PB_RELOOKUP_BUSY
                      && !(park_held_valid && park_held_index == WALK_INDEX_WIDTH'(e));
@@ -249,7 +258,7 @@ module pending_half
       relookup_cand[e] = valid_q[e] && state_q[e] == PB_RELOOKUP && mark_q[e] == MARK_NONE;
     end
     park_candidate = |park_cand;
-    fault_candidate = (|fault_cand) && settle_q == '0;
+    fault_candidate = (|fault_cand) && settle_q == '0 && !back_valid_q;
   end
 
   // Share one read port: park moves, then fault candidates, re-lookups and releases
@@ -497,6 +506,36 @@ module pending_half
     end
   end
 
+  // Follow the links of a newly parked stream back to its oldest entry, one entry per cycle
+  // Releases of the port wait meanwhile, so that no older write of the stream leaves translated.
+  always_comb begin
+    back_from = mark_park_valid ? mark_park_index : back_index_q;
+    back_pred_valid = 1'b0;
+    back_pred = '0;
+    for (int e = 0; e < N; e++) begin
+      if (back_from == WALK_INDEX_WIDTH'(e)) begin
+        back_pred_valid = pred_valid_q[e] && !pred_leaving[e];
+        back_pred = pred_q[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      back_valid_q <= 1'b0;
+    else if (mark_park_valid || back_valid_q)
+      back_valid_q <= back_pred_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_park_valid) begin
+      back_index_q <= back_pred;
+      back_slot_q <= mark_park_slot;
+    end else if (back_valid_q) begin
+      back_index_q <= back_pred;
+    end
+  end
+
   // Step the entry control
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
@@ -557,6 +596,9 @@ module pending_half
         if (mark_park_valid && mark_park_index == WALK_INDEX_WIDTH'(e)) begin
           mark_q[e] <= MARK_PARK;
           slot_q[e] <= mark_park_slot;
+        end else if (back_valid_q && back_index_q == WALK_INDEX_WIDTH'(e)) begin
+          mark_q[e] <= MARK_PARK;
+          slot_q[e] <= back_slot_q;
         end else if (mark_q[e] == MARK_PARK) begin
           mark_q[e] <= MARK_PARK;
         end else if (pred_valid_q[e] && pred_mark[e] == MARK_PARK) begin

@@ -4,6 +4,7 @@ module walk_cache
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // probe, and the ASID and VA of the probing walk or of the pending fill's walk
   input  logic         probe_valid,
@@ -25,9 +26,13 @@ module walk_cache
   input  logic [4:0]   fill_index,
   input  logic [1:0]   fill_level,
   input  logic [63:0]  fill_data,
-  input  logic         fill_cancel,
   output logic         fill_pending,
   output logic [4:0]   fill_pending_index,
+  output logic         fill_hold,
+
+  // walk starts, which drop the queued fills of their entries
+  input  logic [1:0]   start_valid,
+  input  logic [9:0]   start_index,
 
   // invalidation
   input  logic         inv_start,
@@ -142,9 +147,20 @@ module walk_cache
   logic [7:0]  sweep_set;
   logic        sweep_for_init;
 
-  // fill request
-  logic [1:0]  fill_level_q;
-  logic [63:0] fill_data_q;
+  // fill queue
+  localparam int FILL_DEPTH = 4;
+
+  logic [1:0]            fill_read_pointer;
+  logic [1:0]            fill_write_pointer;
+  logic [2:0]            fill_count;
+  logic [FILL_DEPTH-1:0] fill_live;
+  logic [4:0]            fill_index_q [FILL_DEPTH];
+  logic [1:0]            fill_level_q [FILL_DEPTH];
+  logic [63:0]           fill_data_q [FILL_DEPTH];
+  logic [1:0]            fill_head_level;
+  logic [63:0]           fill_head_data;
+  logic                  fill_push;
+  logic                  fill_pop;
 
   logic [7:0]  lfsr;
 
@@ -161,12 +177,19 @@ module walk_cache
   logic issue_sweep_read;
   logic issue_fill_read;
   logic issue_probe;
+  logic fill_set_busy;
+
+  // Hold a fill read while an earlier fill of its set is read and not yet written, so that the
+  // second one sees the way the first one takes
+  assign fill_set_busy = (drive_op == OP_FILL_READ && drive_address == set_of(fill_head_level, walk_va))
+                         || (macro_op == OP_FILL_READ && macro_set == set_of(fill_head_level, walk_va));
 
   assign fill_write_due   = compare_op == OP_FILL_READ && !compare_skip && !kill_fill;
   assign sweep_write_due  = compare_op == OP_SWEEP_READ && compare_match != 2'b00;
   assign issue_clear      = sweep_mode == SWEEP_CLEAR && !fill_write_due && !sweep_write_due;
   assign issue_sweep_read = sweep_mode == SWEEP_READ && !fill_write_due && !sweep_write_due;
-  assign issue_fill_read  = fill_pending && !kill_fill && !fill_write_due && !sweep_write_due;
+  assign issue_fill_read  = fill_pending && !kill_fill && !fill_write_due && !sweep_write_due
+                            && !fill_set_busy;
   assign probe_ready      = init_done && !kill_fill && !fill_write_due && !sweep_write_due
                             && !fill_pending;
   assign issue_probe      = probe_valid && probe_ready;
@@ -225,14 +248,14 @@ module walk_cache
     else if (issue_clear || issue_sweep_read)
       drive_address <= sweep_set;
     else if (issue_fill_read)
-      drive_address <= set_of(fill_level_q, walk_va);
+      drive_address <= set_of(fill_head_level, walk_va);
     else
       drive_address <= set_of(probe_level, walk_va);
 
     if (fill_write_due)
       drive_tag_word <= compare_tag;
     else if (issue_fill_read)
-      drive_tag_word <= tag_of(fill_level_q, walk_asid, walk_va);
+      drive_tag_word <= tag_of(fill_head_level, walk_asid, walk_va);
     else if (issue_probe)
       drive_tag_word <= tag_of(probe_level, walk_asid, walk_va);
     else
@@ -241,7 +264,7 @@ module walk_cache
     if (fill_write_due)
       drive_data_word <= result_data;
     else if (issue_fill_read)
-      drive_data_word <= fill_data_q;
+      drive_data_word <= fill_head_data;
 
     drive_index <= probe_index;
     drive_level <= probe_level;
@@ -326,25 +349,76 @@ module walk_cache
     end
   end
 
-  // Keep one fill until its read is issued. The walk's ASID and VA are read at the issue, so a
-  // fill whose walk entry is restarted before then is dropped.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      fill_pending <= 1'b0;
-    else if (kill_fill)
-      fill_pending <= 1'b0;
-    else if (fill_valid && (!fill_pending || issue_fill_read))
-      fill_pending <= 1'b1;
-    else if (issue_fill_read || fill_cancel)
-      fill_pending <= 1'b0;
-  end
+  // Queue the fills in arrival order until their reads are issued
+  // The walk's ASID and VA are read at the issue, so a fill whose walk entry is restarted before then
+  // is dropped. A dropped head is popped without a read.
+  assign fill_push          = fill_valid && !kill_fill;
+  assign fill_pop           = fill_count != 3'd0 && (issue_fill_read || !fill_live[fill_read_pointer]);
+  assign fill_pending       = fill_count != 3'd0 && fill_live[fill_read_pointer];
+  assign fill_pending_index = fill_index_q[fill_read_pointer];
+  assign fill_head_level    = fill_level_q[fill_read_pointer];
+  assign fill_head_data     = fill_data_q[fill_read_pointer];
+
+  // Hold the read data unless four more fills fit, because three beats may already be past the
+  // registered axi_rready and it admits one more before the hold reaches it
+  assign fill_hold = fill_count > 3'(FILL_DEPTH - 4);
 
   always_ff @(posedge clk) begin
-    if (fill_valid && (!fill_pending || issue_fill_read)) begin
-      fill_pending_index <= fill_index;
-      fill_level_q       <= fill_level;
-      fill_data_q        <= fill_data;
+    if (!rst_n) begin
+      fill_count         <= 3'd0;
+      fill_read_pointer  <= 2'd0;
+      fill_write_pointer <= 2'd0;
+    end else if (kill_fill) begin
+      fill_count         <= 3'd0;
+      fill_read_pointer  <= fill_write_pointer;
+    end else begin
+      fill_count <= fill_count + 3'(fill_push) - 3'(fill_pop);
+      if (fill_push)
+        fill_write_pointer <= fill_write_pointer + 2'd1;
+      if (fill_pop)
+        fill_read_pointer <= fill_read_pointer + 2'd1;
     end
+  end
+
+  for (genvar slot = 0; slot < FILL_DEPTH; slot++) begin : g_fill
+    logic        load;
+    logic        restart;
+    logic        load_clk;
+    logic        live_r;
+    logic [4:0]  index_r;
+    logic [1:0]  level_r;
+    logic [63:0] data_r;
+
+    assign load    = fill_push && fill_write_pointer == 2'(slot);
+    assign restart = (start_valid[0] && start_index[4:0] == fill_index_q[slot])
+                     || (start_valid[1] && start_index[9:5] == fill_index_q[slot]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        live_r <= 1'b0;
+      else if (load)
+        live_r <= 1'b1;
+      else if (restart)
+        live_r <= 1'b0;
+    end
+
+    clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gclk        (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
+      index_r <= fill_index;
+      level_r <= fill_level;
+      data_r  <= fill_data;
+    end
+
+    assign fill_live[slot]    = live_r;
+    assign fill_index_q[slot] = index_r;
+    assign fill_level_q[slot] = level_r;
+    assign fill_data_q[slot]  = data_r;
   end
 
   // Latch the invalidation arguments

@@ -310,9 +310,9 @@ module walker
   logic         cache_hit;
   logic [63:0]  cache_data;
   logic         fill_valid;
-  logic         fill_cancel;
   logic         fill_pending;
   logic [4:0]   fill_pending_index;
+  logic         fill_hold;
 
   // Fill levels 4, 3 and 2 unless the walk has gone stale
   assign fill_valid = check_valid && read_fill && !check_stale;
@@ -564,13 +564,10 @@ module walker
     end
   end
 
-  // Drop a pending fill whose walk entry starts a new walk
-  assign fill_cancel = (start_valid[0] && start_index[4:0] == fill_pending_index)
-                       || (start_valid[1] && start_index[9:5] == fill_pending_index);
-
   walk_cache u_walk_cache (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .probe_valid        (probe_valid),
     .probe_index        (probe_index),
     .probe_level        (probe_level),
@@ -586,9 +583,11 @@ module walker
     .fill_index         (check_index),
     .fill_level         (check_level - 2'd1),
     .fill_data          (check_data),
-    .fill_cancel        (fill_cancel),
     .fill_pending       (fill_pending),
     .fill_pending_index (fill_pending_index),
+    .fill_hold          (fill_hold),
+    .start_valid        (start_valid),
+    .start_index        (start_index),
     .inv_start          (wc_inv_start),
     .inv_type           (wc_inv_type),
     .inv_asid           (wc_inv_asid),
@@ -710,6 +709,7 @@ module walker
     .req_addr    (request_address),
     .req_burst   (request_kind),
     .req_credit  (read_credit),
+    .r_hold      (fill_hold),
     .r_valid     (beat_valid),
     .r_id        (beat_id),
     .r_data      (beat_data),
