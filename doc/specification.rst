@@ -178,6 +178,13 @@ VA bits, zero-extended (bits 33:15). The data word is the table entry as read. A
 read at levels 4, 3 and 2 when the entry is present and well formed and the walk is not stale. The way
 is an invalid one if there is one, and otherwise chosen by a global LFSR.
 
+A fill is a tag read followed by a write on the single-port macros, so fills drain at most one every two
+cycles, while read data can arrive every cycle. Fills wait in a four-entry queue in arrival order, and
+``axi_rready`` is held low while the queue is not empty. At most four beats can arrive after that, so
+the queue never overflows. A fill's tag read waits while an earlier fill to the same set is between its
+read and its write, because both would otherwise choose the same way and the first fill would be lost.
+A queued fill is dropped if its walk entry starts a new walk before the fill's read is issued.
+
 Software gives every page table its own ASID. The ASID alone therefore names an address space in the
 IOTLB, the walk cache and the walk table, and the domain only travels with the write.
 
@@ -188,7 +195,9 @@ Each of the four banks has two ways of 128 sets, with one ``fakeram7_128x64`` ta
 macro per way, 1,024 translations in all. The tag word holds valid (bit 0), the ASID (bits 12:1),
 VPN[35:9] (bits 39:13) and the leaf size (bits 41:40). The data word holds PA[51:12] of the 4 KB page
 (bits 39:0) and the write permission (bit 40). The unused upper bits are written as zero. A hit needs
-valid, an equal ASID and an equal VPN[35:9]. Each set has a not-recently-used bit in flops.
+valid, an equal ASID and an equal VPN[35:9]. Each set has a not-recently-used bit in flops, which a
+hit and a fill both point at the other way. A hit and a fill to different sets in one cycle are both
+recorded, and on the same set the fill's update is kept.
 
 Pending buffer
 ~~~~~~~~~~~~~~
@@ -226,7 +235,10 @@ Parking and replay
 When a walk ends in a translation fault, each stream with a faulting waiter asks the fault park for one
 of its 8 slots, one request per cycle, with the page, ASID, domain, reason and level. If a slot is
 granted, every pending-buffer entry of the stream is marked ``PARK``, older and younger entries alike,
-and the entries move into the descriptor store in arrival order, one per cycle. They keep no
+and the entries move into the descriptor store in arrival order, one per cycle. The half that holds the
+granted entry follows the stream's links back to its oldest entry, one per cycle, marking each
+``PARK``. Its releases and new fault candidates wait while it does, and releases also wait in the
+cycle the slot is requested, so that no older write leaves as the slot is granted. They keep no
 translation and no context. One page request goes out for the slot, whose number is the group index,
 and the slot records the page it asked for. Later writes of a parked stream are parked behind the
 others. If all 8 slots are busy, the stream's entries go to ``SLOT_WAIT`` and ask again when a slot

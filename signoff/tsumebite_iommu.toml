@@ -60,7 +60,7 @@ reason = "four-phase request and acknowledge levels of the configuration, invali
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ahb_regs.core_ahb_alive_reg", "u_walker.u_axi.ready_q_reg"]
+from = ["u_ahb_regs.core_ahb_alive_reg", "u_core_config.core_alive_reg"]
 reason = "alive levels that tell each side that the other is out of reset, each on a two-flop synchronizer and read only through it"
 
 [[crossing]]
