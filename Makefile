@@ -229,7 +229,7 @@ check-ci-fault: $(CI_ODB)
 
 # Continuous integration
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 ci-early: $(CI_ODB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_ODB)
