@@ -68,3 +68,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      -
      -
      - `005 <005_bench_mutants.rst>`_
+   * - 006
+     - 2f4eae3
+     - timing repair after the tree, no setup repair
+     - -632
+     - -1,050
+     - 4.2 ps at SS, 0.8 ps at FF (estimate)
+     - not routed
+     - not routed
+     - 99,443 cells
+     - `006 <006_first_pass_tree.rst>`_

@@ -8,7 +8,7 @@ page request goes out, and is retried in arrival order when the page response ar
 level, `tsumebite_iommu`, in SystemVerilog, laid out on ASAP7 with M8 and M9 removed at 1.0 GHz, with
 21 SRAM macros.
 
-![Power grid and macros of the placed design, run 002](runs/layout.png)
+![Macros, pins and placement density of the routed design, run 007](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level contract
 [doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst),
@@ -17,24 +17,34 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 
 ## Status
 
-The design is **not signed off**. It is placed at full size on the designed floorplan; the clock tree,
-routing, GDS and a whole sign-off run have not been made yet. Each figure names the run that gave it; the runs table in
-[runs/index.rst](runs/index.rst) gives the commit of each run.
+The design is **not signed off**. It has been taken once through every stage to a routed database and
+GDS at full size, with setup repair left out because the RTL still misses the clock by far; the whole
+sign-off run on that layout is listed below with its state. Each figure names the run that gave it, and
+the runs table in [runs/index.rst](runs/index.rst) gives the commit of each run.
+
+The layout of runs 006 and 007 was built from commit 2f4eae3. The RTL changed after it (commit 5ed5bbe:
+IOTLB replacement, walk-cache fill queue, parking of older writes), so the layout is one RTL version
+behind the bench figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | run 003 |
-| hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.0 | run 003 |
-| testbench runs passing | 12 of 12 | 10 of 12 (order and backpressure fail) | run 003 |
-| synthesized cells | about 50,000 placed | 118,718 at `WALKS` = 16 (old mapping); 78,349 at `WALKS` = 12 | runs 001, 002 |
-| placed cells (tap, fill and decap aside) | nearest 50,000 | 90,084 before the tree (no trial tree yet) | run 002 |
+| hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | run 005, commit 5ed5bbe |
+| hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 005, commit 5ed5bbe |
+| testbench runs passing | 12 of 12 | 12 of 12 | run 005, commit 5ed5bbe |
+| line and branch coverage | 90% each | 99.6% of lines, 99.0% of branches | run 005, commit 5ed5bbe |
+| mutants caught | 85% all, 70% control | 80% (24 of 30), 90% (18 of 20) | run 005, commit 5ed5bbe |
+| synthesized cells | about 50,000 placed | 78,819 at `WALKS` = 12 | run 006 |
+| placed cells before the tree (tap, fill and decap aside) | nearest 50,000 | 91,232 | run 006 |
+| cells after the tree and hold repair | | 99,443 | run 006 |
 | `WALKS` | 12 to 24 | 12 | run 001 |
-| placed setup slack at SS on `clk` (estimate, no tree) | no worse than -50 ps | -388 ps | run 002 |
-| SLVT share | at most 25% | 1 of 90,084 cells at placement (no timing repair yet) | run 002 |
-| outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um, 55.8% | run 002 |
-| pin edges, macro orientation, keep-outs, layers, chains | as planned | every check of `make check-floorplan` passes but the placed cell count | run 002 |
-| static IR drop per rail | 3% | estimate 1.7% (specification) | not run |
-| routed, DRC, LVS, GDS layer check | clean | not run | |
+| placed setup slack at SS on `clk` (no tree) | no worse than -50 ps | -412 ps | run 006 |
+| setup slack at SS after the tree, no setup repair | 0 | -632 ps | run 006 |
+| hold slack after repair (estimate) | 0 | 4.2 ps at SS, 0.8 ps at FF | run 006 |
+| SLVT share | at most 25% | 3 of 99,443 cells | run 006 |
+| outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um, 56.0% at the start | run 006 |
+| `clk` insertion delay and skew at SS | 350 ps, 40 ps | 514 ps, 147 ps | run 006 |
+| global route overflow | 0 | 0 | run 007 |
+| routed, router DRC, GDS layers, sign-off | clean | see run 007 | run 007 |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
 
@@ -44,29 +54,26 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 - Protocol models of the messages and of the stage T pipeline (`make model`, outside CI): both pass, and
   each of the 15 review faults seeded into them is found (doc/protocol_models.rst).
 - The whole RTL with all 21 macros behind wrappers, own macro models in `sim/`, and the self-checking
-  testbench with its transaction-level reference model (`tb/`).
-- Constraints by mode, the trimmed technology with its check, and the flow through placement with scan
-  replacement and 16 location-ordered chains, with the flow, floorplan and four-state checks in CI.
+  testbench with its transaction-level reference model (`tb/`). Every run passes, and coverage and
+  mutants run in CI.
+- Constraints by mode and clock-domain crossings by scheme, the trimmed technology with its check, and
+  the flow through every stage: synthesis, floorplan, grid, scan replacement, global placement with
+  stitching, placement repair, clock trees with the scan chains ordered by clock leaf, timing repair with
+  a buffer at every port, routing, ECO, fill and GDS, hand-off views.
+- Own checks: flow checks, floorplan and scan targets, four-state reset simulation, scan shift simulation
+  of the netlist, GDS layer check, clock skew and insertion report, each seen to fail on bad inputs.
 
 ### Open
 
-- Size: the synthesized design is about 1.6 times the target at the smallest `WALKS`. The pending buffer,
-  context cache and walk table hold most of the flops (run 001). Making them smaller is the next RTL work.
-- Timing: placement shows -388 ps on `clk` before the tree. The worst path runs from the walk-end
-  broadcast through the re-lookup pick into stage B; the descriptor reservation compare, the context cache
-  fill enables and the egress header load follow (run 002).
-- Two testbench runs fail (run 003), so mutants are not yet in CI and coverage is not measured.
-- The protocol models found that a write which is parked after an invalidation's sweep has ended must
-  leave the invalidation's drain set, or the invalidation and the page response wait on each other
-  (doc/protocol_models.rst). The RTL's handling of this case has no directed test yet.
-- Everything after placement: clock tree, routing, ECO, GDS and its layer check, the whole sign-off run.
-  The stage scripts exist (`flow/cts.tcl` to `flow/views.tcl`) but have not run on this design.
-- Static IR drop: on the die that the real netlist gives, OpenROAD's own analysis of the placed design
-  (default activity, 156 mW with the macro figures) read 5.0% on VDD and 3.6% on VSS with a later grid
-  version that has not landed, over the east column of IOTLB macros, where the east core edge lies
-  19.5 um beyond the last pad column. The specification's 1.7% estimate was made for a smaller die.
-- Hold: a trial tree with hold repair on the real design found 19,786 hold endpoints, almost all on scan
-  inputs, and its repair had not finished after 51 minutes, so there is no trial placed count yet.
+- Timing: the RTL misses the 1 ns clock by about 400 ps at placement. The worst paths are the walk-end
+  broadcast through the re-lookup pick into stage B, the descriptor reservation compare, the context
+  cache fill enables (which also drive clock-gate enables, and lose the tree's latency below the gate) and
+  the egress header load. Setup repair was left out of the first full pass for that reason.
+- Size: 78,819 synthesized and about 99,000 cells after the tree at the smallest `WALKS`, against the
+  50,000 target. The pending buffer, context cache and walk table hold most of the flops.
+- Clock tree: insertion delay and skew are well over the specification's targets, and the IOTLB
+  data macros are clocked within 13 ps of their registers instead of 30 to 50 ps ahead.
+- Mutants: 24 of 30 caught against 26; the survivors are listed in signoff/pending.
 - The items listed in [signoff/pending](signoff/pending).
 
 ## Building and testing
@@ -81,10 +88,15 @@ The test command is
     bash .ci/run
 
 It builds the trimmed technology and checks it, runs `signoff run signoff/tsumebite_iommu.toml --only
-lock,design,bench,mutants`, the four-state reset check, the flow through placement with the flow checks,
-the floorplan and scan-target check, and `signoff run --early` on the placed database. Each step's log
-is in `build/ci/`.
+lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement with the
+flow checks, the floorplan and scan-target check, the scan shift simulation of the placed netlist with
+its cut-chain fault, and `signoff run --early` on the placed database. Each step's log is in
+`build/ci/`.
 
-Other targets: `make synth floorplan pdn scan place` (stages, each with its database in `build/impl/`),
-`make bench` (every testbench run), `make model` (the protocol models, outside CI), `make xcheck`,
-`make check-kit check-kit-fault`, `make signoff`.
+Other targets: `make synth floorplan pdn scan global_place place cts repair route eco finish views`
+(stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
+`make model` (the protocol models, outside CI), `make xcheck`, `make scan-shift scan-shift-fault`,
+`make check-gds-layers check-gds-fault`, `make clock-report`, `make check-kit check-kit-fault`.
+`make signoff` rebuilds the level to GDS and runs `signoff run` and the project's own checks on the
+final database. `SETUP_REPAIR=0` leaves setup repair out of the timing repair and ECO stages, for a trial
+of the later stages on a netlist that misses setup by far.
