@@ -372,6 +372,7 @@
         fail($sformatf("8 new streams made %0d context reads, expected 8", int'(model.context_reads) - contexts_mark));
       two_ways_each_bank(a, b);
       walks_in_flight(a, b);
+      fills_of_one_set(a, b);
       check_counters("miss");
     endtask
 
@@ -464,6 +465,81 @@
         fail($sformatf("16 independent misses kept at most %0d table reads in flight, fewer than the 12 walks", peak));
       expect_reads(mark, 16, "independent misses, each finding its level 2 entry that the warm-up walks cached");
       set_traffic(0, 100, 100, 6, 24, 100);
+    endtask
+
+    // Two walks fill entries of one level into one walk cache set within a few cycles of each other. The
+    // set is empty and the tags differ, so both entries must stay cached, and a later page under either
+    // entry reads only the levels below it. Sets with complementary bits are used at the shortest gap.
+    task automatic fills_of_one_set(stream_def a, stream_def b);
+      bit [7:0]  sets [5];
+      int        gaps [5];
+      bit [35:0] warm [2];
+      bit [35:0] walked [2];
+      bit [35:0] later [2];
+      bit [51:0] held [2];
+      bit [7:0]  set;
+      int        gap;
+      string     order;
+      sets = '{8'h35, 8'hCA, 8'h59, 8'hA6, 8'h6E};
+      gaps = '{0, 0, 1, 1, 2};
+      set_traffic(0, 100, 100, 4, 12, 100);
+      for (int level = 2; level <= 4; level++)
+        for (int round = 0; round < 5; round++) begin
+          set = sets[round];
+          gap = gaps[round];
+          note($sformatf("miss: two level %0d fills of walk cache set %h, reads released %0d cycles apart", level, set, gap));
+          invalidate_all();
+
+          // Choose the pages so that no other cached entry falls in the shared set
+          for (int k = 0; k < 2; k++) begin
+            case (level)
+              2: begin
+                warm[k] = {9'h011, 9'(9'h012 + k), 9'(9'h014 + k), 9'h000};
+                walked[k] = {9'h011, 9'(9'h012 + k), {1'b0, set}, 9'(9'h001 + k)};
+                later[k] = {9'h011, 9'(9'h012 + k), {1'b0, set}, 9'(9'h011 + k)};
+              end
+              3: begin
+                warm[k] = {9'h021, 9'(9'h012 + k), 9'(9'h014 + k), 9'h000};
+                walked[k] = {9'h021, {1'(k), set}, 9'(9'h016 + k), 9'(9'h001 + k)};
+                later[k] = {9'h021, {1'(k), set}, 9'(9'h018 + k), 9'(9'h011 + k)};
+              end
+              default: begin
+                warm[k] = {9'h031, 9'(9'h012 + k), 9'(9'h014 + k), 9'h000};
+                walked[k] = {{1'(k), set}, 9'(9'h01C + k), 9'(9'h016 + k), 9'(9'h001 + k)};
+                later[k] = {{1'(k), set}, 9'(9'h01E + k), 9'(9'h018 + k), 9'(9'h011 + k)};
+              end
+            endcase
+            void'(map_4k(12'h031, warm[k]));
+            void'(map_4k(12'h031, walked[k]));
+            void'(map_4k(12'h031, later[k]));
+          end
+
+          // Fetch the contexts and cache the levels above the shared one
+          for (int k = 0; k < 2; k++)
+            void'(send_stream(k ? b : a, va_of(warm[k])));
+          drain(3000, "one walk cache set warm-up");
+
+          // Hold both reads of the shared level, then return them together or a few cycles apart
+          for (int k = 0; k < 2; k++) begin
+            held[k] = word(a, walked[k], level);
+            hold_word(held[k]);
+          end
+          void'(send_stream(a, va_of(walked[round % 2])));
+          void'(send_stream(b, va_of(walked[1 - round % 2])));
+          for (int k = 0; k < 2; k++)
+            wait_reads(held[k], 1, 1000, $sformatf("level %0d read of a page in the shared set", level));
+          release_word(held[round % 2]);
+          wait_clk(gap);
+          release_word(held[1 - round % 2]);
+          drain(3000, "two fills of one set");
+
+          // Each later page finds its shared-level entry in the walk cache
+          for (int k = 0; k < 2; k++) begin
+            order = k == round % 2 ? "first" : "second";
+            isolated(k ? b : a, later[k], level - 1,
+                     $sformatf("page under the %s level %0d entry filled into set %h", order, level, set));
+          end
+        end
     endtask
 
     // Random mix of streams and pages
@@ -1077,6 +1153,46 @@
         end
         software_hold = 0;
         drain(3000, "fault behind a walk");
+      end
+
+      // Keep the other stream's walk held as well, so that the two writes stand behind its entries
+      for (int entry = 1; entry < 11; entry++) begin
+        older[8:0] = 9'(9'h040 + entry);
+        younger[8:0] = 9'(9'h040 + entry);
+        older_leaf = map_4k(12'h097, older);
+        void'(unmap_leaf(s, younger));
+        software_hold = 1;
+        count = request_log.size();
+
+        // Hold a walk of the other stream with hits of that stream queued behind it
+        filler_page = {filler_warm[35:9], 9'(9'h040 + entry)};
+        filler_leaf = map_4k(12'h097, filler_page);
+        hold_word(filler_leaf);
+        void'(send_stream(filler, va_of(filler_page)));
+        for (int n = 1; n < entry; n++)
+          void'(send_stream(filler, va_of(filler_warm)));
+        wait_reads(filler_leaf, 1, 1000, "held walk of the other stream");
+        wait_ports_empty();
+        wait_clk(10);
+
+        // Hold the older write's walk, then send the faulting write
+        hold_word(older_leaf);
+        void'(send_stream(s, va_of(older)));
+        wait_reads(older_leaf, 1, 1000, "walk of the older write");
+        void'(send_stream(s, va_of(younger)));
+        wait_until_requests(count + 1, 2000, $sformatf("page request while an older write walks behind %0d held writes",
+                                                       entry));
+        expect_request(count, s.rid, younger, 0, 1, "page request while an older write walks behind held writes");
+
+        // Only the other stream leaves before the response
+        release_word(older_leaf);
+        release_word(filler_leaf);
+        wait_clk(200);
+        if (writes_inside(s) != 2)
+          fail($sformatf("port %0d: %0d of two writes of a parked stream are inside before its page response, %0d held writes before them",
+                         port, writes_inside(s), entry));
+        software_hold = 0;
+        drain(3000, "fault behind two walks");
       end
     endtask
 
