@@ -588,6 +588,10 @@ Where requests meet
      - the first matches; the second is unmatched
    * - nine streams faulting
      - the ninth keeps its writes inside until a slot frees
+   * - several slots replaying at once
+     - the order in which they take the descriptor store is free; each slot's own writes stay in order
+   * - a lookup of a context in the cycle its entry is refilled for another key
+     - it may hit the old key or miss; both are correct
    * - AXI read data of different walks
      - may interleave; each walk has its own ARID
    * - ``INV_CMD`` while busy
