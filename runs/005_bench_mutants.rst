@@ -43,3 +43,19 @@ The survivors left on that copy are the store's read arbitration between slots (
 states no fairness rule), a redundant term of the invalidation controller's readiness, a clock gate's
 inversion on one context-cache entry, a reserved walk-cache data bit, the pending buffer's inherited slot
 number (masked by the slot match) and a compare of an entry with its own index.
+
+The three defects were fixed at commit 5ed5bbe: a hit now points the replacement bit at the other way,
+walk-cache fills wait in a four-entry queue with the read data held while it is not empty, and a stream
+granted a slot parks its older writes too. All 12 runs then passed, and sign-off measured 99.64% of
+lines and 98.99% of branches. Two more cases (fills of one walk-cache set released close together, and
+page requests while older writes are held at every buffer position) followed at commit 52efb28:
+
+.. code-block:: text
+
+   all       OPEN  83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   control   PASS  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The five survivors left are the order in which replaying slots read the descriptor store (now stated
+as free in the interface), the redundant readiness term, the inverted clock gate of one context-cache
+entry (a lookup in the refill cycle may hit or miss, both correct), the reserved walk-cache data bit and
+the inherited slot number. None of them changes an output that the specification constrains.
