@@ -52,8 +52,8 @@ page requests while older writes are held at every buffer position) followed at 
 
 .. code-block:: text
 
-   all       OPEN  83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-   control   PASS  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   all       fail  83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   control   pass  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
 The five survivors left are the order in which replaying slots read the descriptor store (now stated
 as free in the interface), the redundant readiness term, the inverted clock gate of one context-cache
