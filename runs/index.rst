@@ -78,3 +78,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - not routed
      - 99,443 cells
      - `006 <006_first_pass_tree.rst>`_
+   * - 007
+     - 2f4eae3
+     - global route; detailed route stopped in its second pass
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global route)
+     - 49,371 when stopped
+     - 99,443 cells
+     - `007 <007_first_route.rst>`_

@@ -8,7 +8,7 @@ page request goes out, and is retried in arrival order when the page response ar
 level, `tsumebite_iommu`, in SystemVerilog, laid out on ASAP7 with M8 and M9 removed at 1.0 GHz, with
 21 SRAM macros.
 
-![Macros, pins and placement density of the routed design, run 007](runs/layout.png)
+![Macros, pins and placement density of the placed design, run 002](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level contract
 [doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst),
@@ -17,10 +17,11 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 
 ## Status
 
-The design is **not signed off**. It has been taken once through every stage to a routed database and
-GDS at full size, with setup repair left out because the RTL still misses the clock by far; the whole
-sign-off run on that layout is listed below with its state. Each figure names the run that gave it, and
-the runs table in [runs/index.rst](runs/index.rst) gives the commit of each run.
+The design is **not signed off**. It has been taken once through synthesis, placement, clock trees,
+timing repair and global routing at full size, with setup repair left out because the RTL still misses
+the clock by far. Detailed routing of that pass did not finish within the session (run 007), so there is
+no routed database, GDS or whole sign-off run yet. Each figure names the run that gave it, and the runs
+table in [runs/index.rst](runs/index.rst) gives the commit of each run.
 
 The layout of runs 006 and 007 was built from commit 2f4eae3. The RTL changed after it (commit 5ed5bbe:
 IOTLB replacement, walk-cache fill queue, parking of older writes), so the layout is one RTL version
@@ -44,7 +45,8 @@ behind the bench figures.
 | outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um, 56.0% at the start | run 006 |
 | `clk` insertion delay and skew at SS | 350 ps, 40 ps | 514 ps, 147 ps | run 006 |
 | global route overflow | 0 | 0 | run 007 |
-| routed, router DRC, GDS layers, sign-off | clean | see run 007 | run 007 |
+| router DRC | 0 | 49,371 at 90% of the second pass, when stopped | run 007 |
+| GDS layer check, static IR drop, whole sign-off run | clean, 3% | not run (no routed database) | |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
 
@@ -56,12 +58,14 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 - The whole RTL with all 21 macros behind wrappers, own macro models in `sim/`, and the self-checking
   testbench with its transaction-level reference model (`tb/`). Every run passes, and coverage and
   mutants run in CI.
-- Constraints by mode and clock-domain crossings by scheme, the trimmed technology with its check, and
-  the flow through every stage: synthesis, floorplan, grid, scan replacement, global placement with
-  stitching, placement repair, clock trees with the scan chains ordered by clock leaf, timing repair with
-  a buffer at every port, routing, ECO, fill and GDS, hand-off views.
+- Constraints by mode and clock-domain crossings by scheme (sign-off's crossing check passes on the
+  repaired database of run 006), the trimmed technology with its check, and the flow through global
+  routing: synthesis, floorplan, grid, scan replacement, global placement with stitching, placement
+  repair, clock trees with the scan chains ordered by clock leaf, and timing repair with a buffer at every
+  port. The stage scripts for ECO, fill and GDS, and hand-off views exist but have not run on this design.
 - Own checks: flow checks, floorplan and scan targets, four-state reset simulation, scan shift simulation
-  of the netlist, GDS layer check, clock skew and insertion report, each seen to fail on bad inputs.
+  of the netlist (all 16 chains pass on the placed database), GDS layer check, clock skew and insertion
+  report, each seen to fail on bad inputs.
 
 ### Open
 
@@ -76,6 +80,12 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 - Mutants: 25 of 30 caught against 26. Of the five survivors, four change no output that the specification
   constrains, and the fifth (replay order between slots) is free by the interface; they are listed in
   signoff/pending.
+- Routing: the detailed router left 106,378 violations after its first pass and had not finished the
+  second when the session ended (run 007). The ECO, fill, GDS, layer check, views and the whole sign-off
+  run wait for it.
+- Scan stitching leaves the RTL's tie net of a `scan_out` port under the port's name when the net still
+  feeds other constant inputs, which joins it to the port in a written netlist. The finish stage renames
+  such nets; the fix at the source (in `flow/scan_stitch.tcl`) is not in yet.
 - The items listed in [signoff/pending](signoff/pending).
 
 ## Building and testing
