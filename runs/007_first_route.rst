@@ -29,9 +29,9 @@ Detailed route
 
 Pin access took 8.5 minutes, and took as long again inside ``detailed_route``, because the explicit
 ``pin_access`` before global routing is not reused. The first pass of the detailed router took about
-80 minutes on 8 threads, with the machine shared, and left 106,378 violations. The second pass had
-brought them to 49,371 at 90% when the session ended, and the run was stopped there. No routed
-database was written.
+80 minutes on 8 threads, with the machine shared, and left 106,378 violations. The second pass took
+about 80 minutes more and left 34,384. The third pass had just started when the session ended, and the
+run was stopped there. No routed database was written.
 
 .. code-block:: text
 
@@ -40,6 +40,8 @@ database was written.
        Completing 30% with 85673 violations.
        Completing 60% with 68501 violations.
        Completing 90% with 49371 violations.
+   [INFO DRT-0199]   Number of violations = 34384.
+   [INFO DRT-0195] Start 2nd optimization iteration.
 
 Not done
 --------

@@ -80,11 +80,11 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - `006 <006_first_pass_tree.rst>`_
    * - 007
      - 2f4eae3
-     - global route; detailed route stopped in its second pass
+     - global route; detailed route stopped in its third pass
      - not timed
      - not timed
      - not timed
      - 0 (global route)
-     - 49,371 when stopped
+     - 34,384 after the second pass
      - 99,443 cells
      - `007 <007_first_route.rst>`_

@@ -45,7 +45,7 @@ behind the bench figures.
 | outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um, 56.0% at the start | run 006 |
 | `clk` insertion delay and skew at SS | 350 ps, 40 ps | 514 ps, 147 ps | run 006 |
 | global route overflow | 0 | 0 | run 007 |
-| router DRC | 0 | 49,371 at 90% of the second pass, when stopped | run 007 |
+| router DRC | 0 | 34,384 after the second of the router's passes; stopped in the third | run 007 |
 | GDS layer check, static IR drop, whole sign-off run | clean, 3% | not run (no routed database) | |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
@@ -80,8 +80,8 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 - Mutants: 25 of 30 caught against 26. Of the five survivors, four change no output that the specification
   constrains, and the fifth (replay order between slots) is free by the interface; they are listed in
   signoff/pending.
-- Routing: the detailed router left 106,378 violations after its first pass and had not finished the
-  second when the session ended (run 007). The ECO, fill, GDS, layer check, views and the whole sign-off
+- Routing: the detailed router left 106,378 violations after its first pass and 34,384 after its second,
+  and was stopped in its third when the session ended (run 007). The ECO, fill, GDS, layer check, views and the whole sign-off
   run wait for it.
 - Scan stitching leaves the RTL's tie net of a `scan_out` port under the port's name when the net still
   feeds other constant inputs, which joins it to the port in a written netlist. The finish stage renames
