@@ -61,13 +61,17 @@ CORE_ROWS ?= 612
 # misses setup by far
 SETUP_REPAIR ?= 1
 
+# Detailed routing: a number bounds the router's passes, for a trial that must end within a session;
+# empty leaves the router's own limit
+DROUTE_END_ITER ?=
+
 # Constraints by mode
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
 export THREADS FLOW_HOME PLATFORM PYTHON IMPL KIT VIEWS DESIGN_TOP RTL_FILES RTL_INCLUDES
 export TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS KLAYOUT_TECH KLAYOUT_LAYER_MAP
-export LIBS_SLOW LIBS_FAST LIBS_TYPICAL DONT_USE SDC_FUNC SDC_SHIFT CORE_ROWS SETUP_REPAIR
+export LIBS_SLOW LIBS_FAST LIBS_TYPICAL DONT_USE SDC_FUNC SDC_SHIFT CORE_ROWS SETUP_REPAIR DROUTE_END_ITER
 
 # Run a stage with its log and elapsed time
 define run

@@ -19,8 +19,8 @@ read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
-# Route signals and clocks on M2 to M7
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Route signals on M2 to M7 and clocks on M4 to M7, which keeps the clock off the crowded pin layers
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Reserve tracks for detailed route, most on M2 where the pins are. Halving M2 left global route
 # overflowing after 40 passes, while these figures end with none and leave M5 to M7 for the long buses.
@@ -29,7 +29,6 @@ set_global_routing_layer_adjustment M3-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # Route globally
-pin_access
 tee -variable global_log {global_route -congestion_report_file $impl/reports/7_congestion.rpt -verbose}
 set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_log]
 if {![llength $totals]} {
@@ -53,12 +52,16 @@ puts $channel "global route overflow $overflow"
 check_antennas -report_file $impl/reports/7_antenna_global.txt
 write_guides $impl/7_route.guide
 
-# Route in detail
+# Route in detail, with the router's passes bounded where DROUTE_END_ITER is given
+set route_options {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    lappend route_options -droute_end_iter $::env(DROUTE_END_ITER)
+}
 detailed_route \
     -output_drc $impl/reports/7_route_drc.rpt \
     -output_maze $impl/reports/7_route_maze.log \
     -drc_report_iter_step 10 \
-    -verbose 1
+    -verbose 1 {*}$route_options
 
 # Count the router's remaining violations
 set violations 0

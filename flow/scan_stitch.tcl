@@ -109,9 +109,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
     }
 
     # Take scan_out off the tie that the RTL gave it
-    lappend tie_nets [$output getNet]
+    set tie [$output getNet]
+    lappend tie_nets $tie
     $output disconnect
     $output connect $net
+
+    # Rename a tie net that keeps the port's name, since a written netlist would join it to the port
+    if {$tie ne "NULL" && [$tie getName] eq [$output getName]} {
+        $tie rename "scan_out_tie_$k"
+    }
     puts [format "scan: chain %2d, %-4s %5d flops" $k [expr {$k < $clk_chains ? "clk" : "hclk"}] [llength $chain]]
 }
 
