@@ -102,7 +102,7 @@ foreach net [$block getNets] {
 }
 
 # Route as the routing stage does
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
