@@ -370,10 +370,57 @@
       drain(6000, "context merging");
       if (int'(model.context_reads) - contexts_mark != 8)
         fail($sformatf("8 new streams made %0d context reads, expected 8", int'(model.context_reads) - contexts_mark));
+      context_capacity();
       two_ways_each_bank(a, b);
       walks_in_flight(a, b);
       fills_of_one_set(a, b);
       check_counters("miss");
+    endtask
+
+    // Sixty-five contexts fetched one at a time into the 32-entry context cache, so that round-robin
+    // replacement goes twice round its entries. The last 32 must then all be cached, and the one fetched
+    // just before them must be read again.
+    task automatic context_capacity();
+      stream_def contexts [65];
+      bit [35:0] vpn;
+      int reads_mark;
+      int reads_made;
+      note("miss: 65 contexts through the 32-entry context cache");
+      invalidate_all();
+      vpn = {9'h0C7, 9'h031, 9'h052, 9'h073};
+      void'(map_4k(12'h051, vpn));
+      for (int i = 0; i < 65; i++)
+        contexts[i] = new_stream(i % 2, 16'h0900 + 16'(i * 5), i[1], 20'h9_0000 + 20'(i * 29), 12'h051, 16'h0900 + 16'(i));
+
+      // Fetch each context alone, so that each takes its own entry
+      reads_mark = int'(model.context_reads);
+      for (int i = 0; i < 65; i++) begin
+        void'(send_stream(contexts[i], va_of(vpn)));
+        drain(3000, "context fetch");
+      end
+      reads_made = int'(model.context_reads) - reads_mark;
+      if (reads_made != 65)
+        fail($sformatf("65 new contexts made %0d context reads, expected 65", reads_made));
+
+      // Revisit the 32 latest contexts twice, latest first
+      reads_mark = int'(model.context_reads);
+      for (int n = 0; n < 2; n++)
+        for (int i = 64; i >= 33; i--)
+          void'(send_stream(contexts[i], va_of(vpn)));
+      drain(4000, "revisit of the cached contexts");
+      reads_made = int'(model.context_reads) - reads_mark;
+      if (reads_made != 0)
+        fail($sformatf("revisiting the 32 latest contexts made %0d context reads, expected none", reads_made));
+      else
+        note("miss: the 32 latest contexts all stayed cached");
+
+      // Revisit the context fetched just before them, which the cache can no longer hold
+      reads_mark = int'(model.context_reads);
+      void'(send_stream(contexts[32], va_of(vpn)));
+      drain(3000, "revisit of a replaced context");
+      reads_made = int'(model.context_reads) - reads_mark;
+      if (reads_made != 1)
+        fail($sformatf("revisiting a replaced context made %0d context reads, expected 1", reads_made));
     endtask
 
     // Two pages of one IOTLB set, in each bank. The second page is filled either right after the first or
