@@ -88,3 +88,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 34,384 after the second pass
      - 99,443 cells
      - `007 <007_first_route.rst>`_
+   * - 008
+     - 4653020
+     - testbench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `008 <008_context_capacity.rst>`_

@@ -33,7 +33,7 @@ behind the bench figures.
 | hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 005, commit 5ed5bbe |
 | testbench runs passing | 12 of 12 | 12 of 12 | run 005, commit 5ed5bbe |
 | line and branch coverage | 90% each | 99.6% of lines, 99.0% of branches | run 005, commit 5ed5bbe |
-| mutants caught | 85% all, 70% control | 83.3% (25 of 30), 95% (19 of 20) | run 005, commit 52efb28 |
+| mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | run 008, commit 4653020 |
 | synthesized cells | about 50,000 placed | 78,819 at `WALKS` = 12 | run 006 |
 | placed cells before the tree (tap, fill and decap aside) | nearest 50,000 | 91,232 | run 006 |
 | cells after the tree and hold repair | | 99,443 | run 006 |
@@ -77,9 +77,6 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
   50,000 target. The pending buffer, context cache and walk table hold most of the flops.
 - Clock tree: insertion delay and skew are well over the specification's targets, and the IOTLB
   data macros are clocked within 13 ps of their registers instead of 30 to 50 ps ahead.
-- Mutants: 25 of 30 caught against 26. Of the five survivors, four change no output that the specification
-  constrains, and the fifth (replay order between slots) is free by the interface; they are listed in
-  signoff/pending.
 - Routing: the detailed router left 106,378 violations after its first pass and 34,384 after its second,
   and was stopped in its third when the session ended (run 007). The ECO, fill, GDS, layer check, views and the whole sign-off
   run wait for it.
