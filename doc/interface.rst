@@ -577,7 +577,8 @@ Where requests meet
    * - a lookup in the cycle of a fill to its own page
      - it takes the filled translation; it is not walked again (outside an invalidation)
    * - a context fetch and another write of that context
-     - the write waits on the fetch
+     - the write waits on the fetch; a lookup in the cycle after the fetch ends, before the context
+       cache is written, misses and fetches the context again, and both fetches give the same result
    * - an invalidation and a walk or context fetch in flight
      - the walk's waiting writes take its result; it fills no cache
    * - an invalidation and writes in flight

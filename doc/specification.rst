@@ -80,8 +80,9 @@ port already in B, R and T:
 
 A write therefore never waits in T for space, and a full structure stalls its port at ingress. Stage B
 is taken, in this order, by a re-lookup from the pending buffer, a replay, and then the new write from
-I. Stages B, R and T stall only for a bank conflict in B, for a fill or sweep step that takes the bank
-in B, or for a miss in T that finds no free walk entry. In the last case B, R and T hold together, and R
+I. A re-lookup and a replay each wait one cycle in a register of their port before they take B.
+Stages B, R and T stall only for a bank conflict in B, for a fill or sweep step that takes the bank in
+B, or for a miss in T that finds no free walk entry. In the last case B, R and T hold together, and R
 keeps its looked-up data in a hold register because the macro output is not kept. A miss held in T
 repeats the merge check every cycle.
 
@@ -227,7 +228,8 @@ The stream order check in T compares the write's stream with every pending-buffe
 slot. A match sends the write into the buffer behind the youngest entry of its stream, even if it hit.
 The check may be pre-computed in R, provided that the entries inserted or released since are bypassed
 so that the decision in T is exact. A ``READY`` entry with no older entry is released to the egress
-queue of its port, one per port and cycle, within the egress credit.
+queue of its port, one per port and cycle, within the egress credit. It enters the queue one cycle after
+it leaves the buffer, ahead of a write that T pushes in that cycle.
 
 Parking and replay
 ~~~~~~~~~~~~~~~~~~
@@ -291,8 +293,8 @@ Invalidation
 An invalidation command (all, context, ASID, or ASID and page) arrives from the AHB side with its
 arguments and runs as follows:
 
-#. At the start, every active walk entry is marked stale, merges into filled entries are barred, and
-   the matching context cache entries are cleared in one cycle.
+#. At the start, every active walk entry is marked stale and merges into filled entries are barred. The
+   matching context cache entries are cleared together in the next cycle.
 #. The IOTLB banks and the walk cache are swept in parallel. For each set, both ways are read in one
    cycle and the matching ways are written invalid in the next, two cycles a set. The command "all"
    may skip the reads. Walk entries allocated during the sweep are stale.
@@ -319,8 +321,9 @@ port, with round-robin replacement. An entry maps (RID, PV, PASID) to the domain
 bits) and the table root PA[51:12]. When a context fetch ends, its result (domain, ASID, root, or a
 context fault or bus error) is copied into every waiting pending-buffer entry, those entries are marked
 for re-lookup, and the walk entry frees at once. The context cache is filled unless the fetch was
-marked stale or faulted. A context fault or context bus error makes the write leave with status faulted
-or bus error and sends no page request.
+marked stale or faulted. The fill writes its entry in the cycle after the broadcast, so a lookup hits
+it from the second cycle after the broadcast. A context fault or context bus error makes the write
+leave with status faulted or bus error and sends no page request.
 
 Units
 -----

@@ -50,14 +50,34 @@ module egress
     return index == 3'(DEPTH - 1) ? 3'd0 : index + 3'd1;
   endfunction
 
-  // Place the pending-buffer write first when both arrive, since they belong to different streams
+  // Register the pending-buffer write ahead of the queue
+  // The header comes from the end of the buffer's read port, so it gets a cycle of its own. A write of
+  // its stream reaches stage T's push no earlier than the register's push, because the stream order
+  // check still sees the leaving entry in the release cycle.
+  logic         pb_held_q;
+  logic [127:0] pb_header_q;
+  logic         pb_drain_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pb_held_q <= 1'b0;
+    else
+      pb_held_q <= pb_push;
+  end
+
+  always_ff @(posedge clk) begin
+    pb_header_q <= pb_header;
+    pb_drain_q <= pb_drain || drain_snapshot;
+  end
+
+  // Place the pending-buffer write first when both arrive, since it is the older one of any stream
   always_comb begin
     tail_next1 = ring_next(tail_q);
     tail_next2 = ring_next(tail_next1);
     head_next = ring_next(head_q);
     for (int e = 0; e < DEPTH; e++) begin
-      write_pb[e] = pb_push && tail_q == 3'(e);
-      write_t[e] = t_push && (pb_push ? tail_next1 : tail_q) == 3'(e);
+      write_pb[e] = pb_held_q && tail_q == 3'(e);
+      write_t[e] = t_push && (pb_held_q ? tail_next1 : tail_q) == 3'(e);
     end
   end
 
@@ -81,9 +101,9 @@ module egress
         else if (out_load && head_q == 3'(e))
           valid_q[e] <= 1'b0;
       end
-      if (pb_push && t_push)
+      if (pb_held_q && t_push)
         tail_q <= tail_next2;
-      else if (pb_push || t_push)
+      else if (pb_held_q || t_push)
         tail_q <= tail_next1;
       if (out_load)
         head_q <= head_next;
@@ -107,7 +127,7 @@ module egress
     );
 
     always_ff @(posedge entry_clk) begin
-      header_r <= write_pb[e] ? pb_header : t_header;
+      header_r <= write_pb[e] ? pb_header_q : t_header;
     end
 
     assign header_q[e] = header_r;
@@ -116,7 +136,7 @@ module egress
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (write_pb[e])
-        drain_q[e] <= pb_drain;
+        drain_q[e] <= pb_drain_q || drain_snapshot;
       else if (write_t[e])
         drain_q[e] <= t_drain;
       else
@@ -147,7 +167,7 @@ module egress
 
   // Report queued writes that an invalidation waits for
   always_comb begin
-    drain_pending = fab_valid && out_drain_q;
+    drain_pending = (fab_valid && out_drain_q) || (pb_held_q && pb_drain_q);
     for (int e = 0; e < DEPTH; e++)
       if (valid_q[e] && drain_q[e])
         drain_pending = 1'b1;

@@ -120,6 +120,7 @@ module fault_park
   logic [SLOTS-1:0]            prq_load_slot;
   logic [SLOTS-1:0]            prq_sent_slot;
   logic [SLOTS-1:0]            response_slot;
+  logic [SLOTS-1:0]            response_slot_match;
   logic [SLOTS-1:0]            read_issue_slot;
   logic [SLOTS-1:0]            read_return_slot;
   logic [SLOTS-1:0]            append_slot;
@@ -387,7 +388,7 @@ module fault_park
       grant_slot[k] = slot_req_grant && slot_req_index == SLOT_BITS'(k);
       prq_load_slot[k] = prq_load && prq_pick == SLOT_BITS'(k);
       prq_sent_slot[k] = prq_fire && prq_message[PRQ_GROUP_MSB:PRQ_GROUP_LSB] == SLOT_BITS'(k);
-      response_slot[k] = response_match && response_group == SLOT_BITS'(k);
+      response_slot[k] = response_full && response_group == SLOT_BITS'(k) && response_slot_match[k];
       read_issue_slot[k] = read_go && read_pick == SLOT_BITS'(k);
       read_return_slot[k] = read_pending && read_slot == SLOT_BITS'(k);
       append_slot[k] = park_fire && park_slot == SLOT_BITS'(k);
@@ -622,9 +623,14 @@ module fault_park
   assign response_group = response_message[PRS_GROUP_MSB:PRS_GROUP_LSB];
   assign response_code = response_message[PRS_CODE_MSB:PRS_CODE_LSB];
   assign response_stream = {response_message[PRS_RID_MSB:PRS_RID_LSB], response_message[PRS_PV], response_message[PRS_PASID_MSB:PRS_PASID_LSB]};
-  assign response_match = response_full
-                          && slot_state[response_group] == SLOT_WAIT_RESPONSE
-                          && slot_stream_id[response_group][36:0] == response_stream;
+  // Compare the stream with every slot and then select by the group, so that the wide compare does
+  // not wait for the group decode
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++)
+      response_slot_match[k] = slot_state[k] == SLOT_WAIT_RESPONSE && slot_stream_id[k][36:0] == response_stream;
+  end
+
+  assign response_match = response_full && response_slot_match[response_group];
 
   // Pulse the counters
   always_ff @(posedge clk) begin

@@ -62,8 +62,18 @@ module inval_ctrl
   logic       step_write;
   logic       read_first;
 
+  // Decode the command type a cycle after it is loaded
+  // The type register sits with the AHB crossing, far from the banks, and the sweep flags gate every
+  // bank grant. The type is loaded with inv_start, a cycle before the sweep begins, and holds until
+  // the command is done.
+  logic type_all_q;
+
+  always_ff @(posedge clk) begin
+    type_all_q <= inv_type == INV_ALL;
+  end
+
   // Read the tags before writing them, except when every entry goes
-  assign read_first = state_q == STATE_SWEEP && inv_type != INV_ALL;
+  assign read_first = state_q == STATE_SWEEP && !type_all_q;
   assign last_set = set_q == 7'd127;
   assign step_write = (state_q == STATE_INIT) || (state_q == STATE_SWEEP && !iotlb_done_q && (!read_first || phase_q));
 

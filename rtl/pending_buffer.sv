@@ -95,11 +95,8 @@ module pending_buffer
   logic [1:0]                  park_candidate;
   logic [1:0]                  park_turn;
   logic [1:0]                  park_take;
-  logic [WALK_INDEX_WIDTH-1:0] half_park_index [2];
-  logic [1:0]                  park_held_valid;
   logic                        park_valid_q;
   logic                        park_half_q;
-  logic [WALK_INDEX_WIDTH-1:0] park_index_q;
   logic                        park_load;
   logic                        park_handshake;
   logic                        park_pick_one;
@@ -193,9 +190,6 @@ module pending_buffer
       .release_drain   (release_drain[h]),
       .park_candidate  (park_candidate[h]),
       .park_turn       (park_turn[h]),
-      .park_index      (half_park_index[h]),
-      .park_held_valid (park_held_valid[h]),
-      .park_held_index (park_index_q),
       .park_take       (park_take[h]),
       .park_slot       (half_park_slot[h]),
       .park_desc       (half_park_desc[h]),
@@ -242,7 +236,6 @@ module pending_buffer
     park_turn[0] = park_load && park_candidate[0] && !park_pick_one;
     park_turn[1] = park_load && park_pick_one;
     for (int h = 0; h < 2; h++) begin
-      park_held_valid[h] = park_valid_q && park_half_q == h[0];
       park_take[h] = park_handshake && park_half_q == h[0];
     end
     park_valid = park_valid_q;
@@ -270,7 +263,6 @@ module pending_buffer
 
   always_ff @(posedge park_clk) begin
     park_half_q <= park_pick_one;
-    park_index_q <= half_park_index[park_pick_one];
     park_slot <= half_park_slot[park_pick_one];
     park_desc <= half_park_desc[park_pick_one];
     park_extra <= half_park_extra[park_pick_one];

@@ -59,9 +59,6 @@ module pending_half
   // Park move
   output logic                        park_candidate,
   input  logic                        park_turn,
-  output logic [WALK_INDEX_WIDTH-1:0] park_index,
-  input  logic                        park_held_valid,
-  input  logic [WALK_INDEX_WIDTH-1:0] park_held_index,
   input  logic                        park_take,
   output logic [2:0]                  park_slot,
   output logic [112:0]                park_desc,
@@ -156,6 +153,11 @@ module pending_half
   logic [N-1:0]                relookup_cand;
   logic [N-1:0]                read_sel;
   logic [N-1:0]                bcast_hit;
+  logic [N-1:0]                fault_check;
+  logic [N-1:0]                fault_seen_q;
+  logic [N-1:0]                park_held_q;
+  logic [N-1:0]                park_check;
+  logic [N-1:0]                park_seen_q;
   logic [N-1:0]                bcast_pa_write;
   logic [N-1:0]                bcast_status_write;
   logic [N-1:0]                bcast_context;
@@ -250,15 +252,48 @@ module pending_half
       free_vec[e] = !valid_q[e];
       release_cand[e] = valid_q[e] && state_q[e] == PB_READY && !pred_valid_q[e] && mark_q[e] == MARK_NONE
                         && !back_valid_q;
-      park_cand[e] = valid_q[e] && mark_q[e] == MARK_PARK && !pred_valid_q[e]
-                     && state_q[e] != PB_RELOOKUP_BUSY
-                     && !(park_held_valid && park_held_index == WALK_INDEX_WIDTH'(e));
-      fault_cand[e] = valid_q[e] && state_q[e] == PB_FAULT && mark_q[e] != MARK_PARK
-                      && !(pred_valid_q[e] && (pred_fault[e] || pred_mark[e] != MARK_NONE));
+      park_check[e] = valid_q[e] && mark_q[e] == MARK_PARK && !pred_valid_q[e]
+                      && state_q[e] != PB_RELOOKUP_BUSY
+                      && !park_held_q[e];
+      park_cand[e] = park_seen_q[e] && valid_q[e] && !park_held_q[e];
+      fault_check[e] = valid_q[e] && state_q[e] == PB_FAULT && mark_q[e] != MARK_PARK
+                       && !(pred_valid_q[e] && (pred_fault[e] || pred_mark[e] != MARK_NONE));
+      fault_cand[e] = fault_seen_q[e] && valid_q[e] && state_q[e] == PB_FAULT && mark_q[e] != MARK_PARK;
       relookup_cand[e] = valid_q[e] && state_q[e] == PB_RELOOKUP && mark_q[e] == MARK_NONE;
     end
     park_candidate = |park_cand;
     fault_candidate = (|fault_cand) && settle_q == '0 && !back_valid_q;
+  end
+
+  // Mark the entry that waits in the park register, one flop per entry
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      park_held_q <= '0;
+    else if (sel_park)
+      park_held_q <= read_sel;
+    else if (park_take)
+      park_held_q <= '0;
+  end
+
+  // Offer a park move from the previous cycle's check
+  // The mark is never taken back and a predecessor only leaves, so an entry that could move then
+  // can still move unless it has left or waits in the park register.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      park_seen_q <= '0;
+    else
+      park_seen_q <= park_check;
+  end
+
+  // Offer a fault candidate from the previous cycle's check
+  // The check reads the predecessor's state and mark through a wide select, which would otherwise
+  // start the read port choice late. A candidate whose predecessor changed meanwhile fails the exact
+  // check at the slot request.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fault_seen_q <= '0;
+    else
+      fault_seen_q <= fault_check;
   end
 
   // Share one read port: park moves, then fault candidates, re-lookups and releases
@@ -343,7 +378,6 @@ module pending_half
     release_header[FAB_PV] = read_stream[20];
     release_header[FAB_SIZE_MSB:FAB_SIZE_LSB] = read_status == STATUS_TRANSLATED ? read_size : SIZE_4K;
 
-    park_index = read_index;
     park_slot = read_slot;
     park_desc = '0;
     park_desc[DESC_VA_MSB:DESC_VA_LSB] = read_va;
@@ -370,7 +404,7 @@ module pending_half
     check_ok = 1'b0;
     for (int e = 0; e < N; e++)
       if (check_index == WALK_INDEX_WIDTH'(e))
-        check_ok = fault_cand[e];
+        check_ok = fault_check[e];
   end
 
   // Find the stream's youngest entry
@@ -410,7 +444,7 @@ module pending_half
     logic covered;
     logic applies;
     for (int e = 0; e < N; e++) begin
-      leaving[e] = (read_sel[e] && sel_release) || (park_take && park_held_index == WALK_INDEX_WIDTH'(e));
+      leaving[e] = (read_sel[e] && sel_release) || (park_take && park_held_q[e]);
       rl_taken_vec[e] = read_sel[e] && sel_relookup && rl_taken;
       rlo_hit[e] = rlo_valid && rlo_index == WALK_INDEX_WIDTH'(e) && valid_q[e] && state_q[e] == PB_RELOOKUP_BUSY;
       bcast_hit[e] = wdone_valid && valid_q[e] && walk_q[e] == wdone_index

@@ -108,6 +108,9 @@ module translate_pipe
   // Parked streams and replay outcome
   input  logic [SLOTS-1:0]            slot_busy,
   input  logic [SLOTS*38-1:0]         slot_stream,
+  input  logic                        slot_req_grant,
+  input  logic [2:0]                  slot_req_index,
+  input  logic [37:0]                 slot_req_stream,
   output logic [SLOTS-1:0]            t_slot_pending,
   output logic                        rpl_valid,
   output logic [2:0]                  rpl_slot,
@@ -218,23 +221,87 @@ module translate_pipe
   logic       t_credit_back;
   logic       t_reserve_back;
 
-  // Build stage I from a replay or the ingress head
+  // Take a replay into the port's own register ahead of stage I
+  // The store's replay register sits far from the pipe, and its valid would select the context key
+  // late in the cycle, so the replay waits here one cycle and stage I selects it from a local flop.
+  logic         replay_held_q;
+  logic [111:0] replay_desc_q;
+  logic [2:0]   replay_slot_q;
+  logic [1:0]   replay_force_q;
+  logic [5:0]   replay_extra_q;
+  logic         replay_take;
+  logic         replay_clk;
+
+  assign replay_take = replay_valid && !replay_held_q;
+  assign replay_ready = !replay_held_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      replay_held_q <= 1'b0;
+    else
+      replay_held_q <= replay_take || (replay_held_q && !admit_replay);
+  end
+
+  clock_gate u_replay_gate (
+    .clk         (clk),
+    .enable      (replay_take),
+    .test_enable (scan_en),
+    .gclk        (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
+    replay_desc_q <= replay_desc[111:0];
+    replay_slot_q <= replay_slot;
+    replay_force_q <= replay_force;
+    replay_extra_q <= replay_extra;
+  end
+
+  // Take a re-lookup into the port's own register ahead of stage B
+  // The pending buffer picks it at the end of its read port, so B loads it from a local flop a cycle
+  // later. A new one is taken while the held one moves into B.
+  logic                        rl_held_q;
+  logic [WALK_INDEX_WIDTH-1:0] rl_index_q;
+  logic [11:0]                 rl_asid_q;
+  logic [35:0]                 rl_page_q;
+  logic [39:0]                 rl_root_q;
+  logic                        rl_enter;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rl_held_q <= 1'b0;
+    else
+      rl_held_q <= rl_taken || (rl_held_q && !rl_enter);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rl_taken) begin
+      rl_index_q <= rl_index;
+      rl_asid_q <= rl_asid;
+      rl_page_q <= rl_page;
+      rl_root_q <= rl_root;
+    end
+  end
+
+  // Build stage I from a held replay or the ingress head
+  // The context cache ignores the PASID of a key without PV, so its key skips the PASID mask.
   always_comb begin
-    logic [1:0] stored_force;
+    logic [1:0]  stored_force;
+    logic [19:0] key_pasid;
     i_base = '0;
-    stored_force = replay_extra[5:4];
-    if (replay_valid) begin
+    stored_force = replay_extra_q[5:4];
+    if (replay_held_q) begin
       i_base.kind = KIND_REPLAY;
-      i_base.force_status = replay_force != FORCE_NONE ? replay_force : stored_force;
+      i_base.force_status = replay_force_q != FORCE_NONE ? replay_force_q : stored_force;
       i_base.addr_fault = stored_force != FORCE_NONE;
-      i_base.slot = replay_slot;
-      i_base.va = {replay_extra[3:0], replay_desc[DESC_VA_MSB:DESC_VA_LSB]};
-      i_base.rid = replay_desc[DESC_RID_MSB:DESC_RID_LSB];
-      i_base.pv = replay_desc[DESC_PV];
-      i_base.pasid = replay_desc[DESC_PV] ? replay_desc[DESC_PASID_MSB:DESC_PASID_LSB] : 20'd0;
-      i_base.handle = replay_desc[DESC_HANDLE_MSB:DESC_HANDLE_LSB];
-      i_base.length = replay_desc[DESC_LENGTH_MSB:DESC_LENGTH_LSB];
-      i_base.nosnoop = replay_desc[DESC_NOSNOOP];
+      i_base.slot = replay_slot_q;
+      i_base.va = {replay_extra_q[3:0], replay_desc_q[DESC_VA_MSB:DESC_VA_LSB]};
+      i_base.rid = replay_desc_q[DESC_RID_MSB:DESC_RID_LSB];
+      i_base.pv = replay_desc_q[DESC_PV];
+      i_base.pasid = replay_desc_q[DESC_PV] ? replay_desc_q[DESC_PASID_MSB:DESC_PASID_LSB] : 20'd0;
+      key_pasid = replay_desc_q[DESC_PASID_MSB:DESC_PASID_LSB];
+      i_base.handle = replay_desc_q[DESC_HANDLE_MSB:DESC_HANDLE_LSB];
+      i_base.length = replay_desc_q[DESC_LENGTH_MSB:DESC_LENGTH_LSB];
+      i_base.nosnoop = replay_desc_q[DESC_NOSNOOP];
     end else begin
       i_base.kind = KIND_NEW;
       i_base.force_status = in_addr_fault ? FORCE_FAULTED : FORCE_NONE;
@@ -243,19 +310,20 @@ module translate_pipe
       i_base.rid = in_header[REQ_RID_MSB:REQ_RID_LSB];
       i_base.pv = in_header[REQ_PV];
       i_base.pasid = in_header[REQ_PV] ? in_header[REQ_PASID_MSB:REQ_PASID_LSB] : 20'd0;
+      key_pasid = in_header[REQ_PASID_MSB:REQ_PASID_LSB];
       i_base.handle = in_header[REQ_HANDLE_MSB:REQ_HANDLE_LSB];
       i_base.length = in_header[REQ_LENGTH_MSB:REQ_LENGTH_LSB];
       i_base.nosnoop = in_header[REQ_NOSNOOP];
     end
-    ctx_key = {i_base.rid, i_base.pv, i_base.pasid};
+    ctx_key = {i_base.rid, i_base.pv, key_pasid};
   end
 
-  // Add the context found in stage I
+  // Add the context found in stage I, which reads as zero on a miss
   always_comb begin
     i_stage = i_base;
     i_stage.ctx_hit = ctx_hit;
-    i_stage.domain = ctx_hit ? ctx_domain : 16'd0;
-    i_stage.asid = ctx_hit ? ctx_asid : 12'd0;
+    i_stage.domain = ctx_domain;
+    i_stage.asid = ctx_asid;
     i_stage.root = ctx_root;
     i_stage.lookup = ctx_hit && i_base.force_status == FORCE_NONE;
   end
@@ -269,27 +337,27 @@ module translate_pipe
     b_advance = b_valid_q && (b_grant || !b_q.lookup) && r_accept;
     b_accept = !b_valid_q || b_advance;
     credit_ok = 3'(credit_used_q + 3'(pb_release) - 3'(eg_credit_return)) < 3'(CREDITS);
-    rl_taken = rl_valid && b_accept;
-    admit_replay = replay_valid && b_accept && !rl_valid && credit_ok && !ctx_blocked;
-    admit_new = !replay_valid && in_valid && b_accept && !rl_valid && credit_ok && pb_room_q && desc_room_q
+    rl_enter = rl_held_q && b_accept;
+    rl_taken = rl_valid && (!rl_held_q || b_accept);
+    admit_replay = replay_held_q && b_accept && !rl_held_q && credit_ok && !ctx_blocked;
+    admit_new = !replay_held_q && in_valid && b_accept && !rl_held_q && credit_ok && pb_room_q && desc_room_q
                 && !ctx_blocked;
-    replay_ready = b_accept && !rl_valid && credit_ok && !ctx_blocked;
     in_pop = admit_new;
-    b_load = rl_taken || admit_replay || admit_new;
+    b_load = rl_enter || admit_replay || admit_new;
     release_allowed = 3'(credit_used_q - 3'(eg_credit_return)) < 3'(CREDITS);
   end
 
   always_comb begin
     b_next = i_stage;
-    if (rl_valid) begin
+    if (rl_held_q) begin
       b_next = '0;
       b_next.kind = KIND_RELOOKUP;
       b_next.lookup = 1'b1;
-      b_next.pb_index = rl_index;
-      b_next.va = {4'd0, rl_page, 12'd0};
+      b_next.pb_index = rl_index_q;
+      b_next.va = {4'd0, rl_page_q, 12'd0};
       b_next.ctx_hit = 1'b1;
-      b_next.asid = rl_asid;
-      b_next.root = rl_root;
+      b_next.asid = rl_asid_q;
+      b_next.root = rl_root_q;
     end
   end
 
@@ -447,11 +515,38 @@ module translate_pipe
     end
   end
 
-  // Compare the stream with the parked streams
+  // Compare the stream with the parked streams a cycle ahead
+  // A slot takes a new stream only when it is granted, and then the requested one. A write held in T
+  // keeps its result except for a granted slot, and a write moving in takes R's compare, so the
+  // late T hold only selects between finished compares.
+  logic [37:0]      slot_r_stream;
+  logic [37:0]      slot_t_stream;
+  logic [SLOTS-1:0] slot_eq_q;
+
+  assign slot_r_stream = {PORT, r_q.rid, r_q.pv, r_q.pasid};
+  assign slot_t_stream = {PORT, t_q.rid, t_q.pv, t_q.pasid};
+
+  // Write the held write's compare as a reduction, so that synthesis does not share one comparator
+  // behind a multiplexer on the late stall
+  logic slot_req_eq_t;
+  logic slot_req_eq_r;
+
+  assign slot_req_eq_t = !(|(slot_req_stream ^ slot_t_stream));
+  assign slot_req_eq_r = slot_req_stream == slot_r_stream;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (slot_req_grant && slot_req_index == 3'(k))
+        slot_eq_q[k] <= t_stall ? slot_req_eq_t : slot_req_eq_r;
+      else if (!t_stall)
+        slot_eq_q[k] <= slot_stream[38*k +: 38] == slot_r_stream;
+    end
+  end
+
   always_comb begin
     t_slot_index = '0;
     for (int k = 0; k < SLOTS; k++) begin
-      t_slot_hit[k] = slot_busy[k] && slot_stream[38*k +: 38] == {PORT, t_q.rid, t_q.pv, t_q.pasid};
+      t_slot_hit[k] = slot_busy[k] && slot_eq_q[k];
       if (t_slot_hit[k])
         t_slot_index = t_slot_index | 3'(k);
     end
@@ -522,8 +617,37 @@ module translate_pipe
   // Count pending-buffer and descriptor reservations
   // A write enters B only with an entry of its port and a descriptor entry held for it. The
   // descriptor check runs a cycle late against the other port, so it keeps a margin of three.
+  // The count moves by +1 to -3 on late signals, so every outcome is checked from flops. The
+  // buffer's departures select first, and the stage T return and the admission, which come last,
+  // pass only two multiplexers.
+  logic [5:0] reserved_step [5];
+  logic [4:0] pb_room_step;
+  logic [4:0] desc_room_step;
+  logic [5:0] reserved_leave [3];
+  logic [2:0] pb_room_leave;
+  logic [2:0] desc_room_leave;
+  logic [1:0] step;
+  logic       pb_room_next;
+  logic       desc_room_next;
+
   always_comb begin
-    reserved_next = reserved_q + 6'(admit_new) - 6'(t_reserve_back) - 6'(pb_leave);
+    for (int k = 0; k < 5; k++) begin
+      reserved_step[k] = reserved_q + 6'(k) - 6'd3;
+      pb_room_step[k] = reserved_step[k] < 6'(PB_PER_PORT);
+      desc_room_step[k] = 10'(reserved_step[k]) + 10'(peer_reserved) + 10'd3 <= 10'(store_free);
+    end
+    for (int d = 0; d < 3; d++) begin
+      reserved_leave[d] = reserved_step[3'(d) + 3'd2 - 3'(pb_leave)];
+      pb_room_leave[d] = pb_room_step[3'(d) + 3'd2 - 3'(pb_leave)];
+      desc_room_leave[d] = desc_room_step[3'(d) + 3'd2 - 3'(pb_leave)];
+    end
+    if (admit_new)
+      step = t_reserve_back ? 2'd1 : 2'd2;
+    else
+      step = t_reserve_back ? 2'd0 : 2'd1;
+    reserved_next = reserved_leave[step];
+    pb_room_next = pb_room_leave[step];
+    desc_room_next = desc_room_leave[step];
     reserved = reserved_q;
   end
 
@@ -535,16 +659,29 @@ module translate_pipe
       credit_used_q <= '0;
     end else begin
       reserved_q <= reserved_next;
-      pb_room_q <= reserved_next < 6'(PB_PER_PORT);
-      desc_room_q <= 10'(reserved_next) + 10'(peer_reserved) + 10'd3 <= 10'(store_free);
+      pb_room_q <= pb_room_next;
+      desc_room_q <= desc_room_next;
       credit_used_q <= credit_used_next;
     end
   end
 
   // Count egress credits
+  // The returned credit is known early, and the late release, stage T and admission bits pick one
+  // of the counts from -1 to +2, the admission last.
+  logic [2:0] credit_option [4];
+  logic [2:0] credit_release [3];
+  logic [1:0] credit_step;
+
   always_comb begin
-    credit_used_next = credit_used_q + 3'(admit_new) + 3'(admit_replay) + 3'(pb_release)
-                       - 3'(t_credit_back) - 3'(eg_credit_return);
+    for (int k = 0; k < 4; k++)
+      credit_option[k] = credit_used_q - 3'(eg_credit_return) + 3'(k) - 3'd1;
+    for (int d = 0; d < 3; d++)
+      credit_release[d] = credit_option[2'(d) + 2'(pb_release)];
+    if (admit_new || admit_replay)
+      credit_step = t_credit_back ? 2'd1 : 2'd2;
+    else
+      credit_step = t_credit_back ? 2'd0 : 2'd1;
+    credit_used_next = credit_release[credit_step];
   end
 
   // Report writes that an invalidation waits for

@@ -272,13 +272,13 @@ module tsumebite_iommu
   logic [1:0]                  wdone_reason;
   logic [47:12]                wdone_va;
   logic                        wdone_pre_response;
-  logic                        wdone_stale;
   logic [51:12]                wdone_pa;
   logic [1:0]                  wdone_size;
   logic [15:0]                 wdone_domain;
   logic [11:0]                 wdone_asid;
   logic [51:12]                wdone_root;
-  logic [36:0]                 wdone_ctx_key;
+  logic                        ctx_fill_next;
+  logic [36:0]                 ctx_fill_next_key;
 
   // Context cache
   logic [73:0] ctx_key;
@@ -298,8 +298,8 @@ module tsumebite_iommu
     .lookup_asid   (ctx_asid),
     .lookup_root   (ctx_root),
     .lookup_blocked (ctx_blocked),
-    .fill_valid    (wdone_valid && wdone_status == WALK_CTX_OK && !wdone_stale),
-    .fill_key      (wdone_ctx_key),
+    .fill_next_valid (ctx_fill_next),
+    .fill_next_key   (ctx_fill_next_key),
     .fill_domain   (wdone_domain),
     .fill_asid     (wdone_asid),
     .fill_root     (wdone_root),
@@ -515,6 +515,9 @@ module tsumebite_iommu
       .reserved         (reserved[6*p +: 6]),
       .slot_busy        (slot_busy),
       .slot_stream      (slot_stream),
+      .slot_req_grant   (slot_req_grant),
+      .slot_req_index   (slot_req_index),
+      .slot_req_stream  (slot_req_stream),
       .t_slot_pending   (t_slot_pending[SLOTS*p +: SLOTS]),
       .rpl_valid        (rpl_valid[p]),
       .rpl_slot         (rpl_slot[3*p +: 3]),
@@ -599,11 +602,10 @@ module tsumebite_iommu
   logic [1:0]                    start_valid;
   logic [2*WALK_INDEX_WIDTH-1:0] start_index;
   logic [1:0]                    start_kind;
-  logic [23:0]                   start_asid;
-  logic [71:0]                   start_va;
   logic [79:0]                   start_root;
-  logic [73:0]                   start_ctx_key;
   logic [WALKS-1:0]              entry_stale;
+  logic [WALKS*48-1:0]           entry_key;
+  logic [WALKS-1:0]              entry_kind;
   logic                          narrow_valid;
   logic [WALK_INDEX_WIDTH-1:0]   narrow_index;
   logic [1:0]                    narrow_width;
@@ -639,11 +641,10 @@ module tsumebite_iommu
     .start_valid        (start_valid),
     .start_index        (start_index),
     .start_kind         (start_kind),
-    .start_asid         (start_asid),
-    .start_va           (start_va),
     .start_root         (start_root),
-    .start_ctx_key      (start_ctx_key),
     .entry_stale        (entry_stale),
+    .entry_key          (entry_key),
+    .entry_kind         (entry_kind),
     .narrow_valid       (narrow_valid),
     .narrow_index       (narrow_index),
     .narrow_width       (narrow_width),
@@ -667,13 +668,13 @@ module tsumebite_iommu
     .wdone_reason       (wdone_reason),
     .wdone_va           (wdone_va),
     .wdone_pre_response (wdone_pre_response),
-    .wdone_stale        (wdone_stale),
     .wdone_pa           (wdone_pa),
     .wdone_size         (wdone_size),
     .wdone_domain       (wdone_domain),
     .wdone_asid         (wdone_asid),
     .wdone_root         (wdone_root),
-    .wdone_ctx_key      (wdone_ctx_key),
+    .ctx_fill_next      (ctx_fill_next),
+    .ctx_fill_next_key  (ctx_fill_next_key),
     .fill_valid         (fill_valid),
     .fill_bank          (fill_bank),
     .fill_set           (fill_set),
@@ -689,11 +690,10 @@ module tsumebite_iommu
     .start_valid   (start_valid),
     .start_index   (start_index),
     .start_kind    (start_kind),
-    .start_asid    (start_asid),
-    .start_va      (start_va),
     .start_root    (start_root),
-    .start_ctx_key (start_ctx_key),
     .entry_stale   (entry_stale),
+    .table_key     (entry_key),
+    .table_kind    (entry_kind),
     .narrow_valid  (narrow_valid),
     .narrow_index  (narrow_index),
     .narrow_width  (narrow_width),

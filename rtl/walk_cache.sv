@@ -6,7 +6,7 @@ module walk_cache
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // probe, and the ASID and VA of the probing walk or of the pending fill's walk
+  // probe, and the ASID and VA of the probing walk
   input  logic         probe_valid,
   input  logic [4:0]   probe_index,
   input  logic [1:0]   probe_level,
@@ -26,8 +26,8 @@ module walk_cache
   input  logic [4:0]   fill_index,
   input  logic [1:0]   fill_level,
   input  logic [63:0]  fill_data,
-  output logic         fill_pending,
-  output logic [4:0]   fill_pending_index,
+  input  logic [11:0]  fill_asid,
+  input  logic [47:21] fill_va,
   output logic         fill_hold,
 
   // walk starts, which drop the queued fills of their entries
@@ -159,6 +159,11 @@ module walk_cache
   logic [63:0]           fill_data_q [FILL_DEPTH];
   logic [1:0]            fill_head_level;
   logic [63:0]           fill_head_data;
+  logic                  fill_pending;
+  logic [11:0]           fill_asid_q [FILL_DEPTH];
+  logic [47:21]          fill_va_q [FILL_DEPTH];
+  logic [11:0]           fill_head_asid;
+  logic [47:21]          fill_head_va;
   logic                  fill_push;
   logic                  fill_pop;
 
@@ -181,8 +186,8 @@ module walk_cache
 
   // Hold a fill read while an earlier fill of its set is read and not yet written, so that the
   // second one sees the way the first one takes
-  assign fill_set_busy = (drive_op == OP_FILL_READ && drive_address == set_of(fill_head_level, walk_va))
-                         || (macro_op == OP_FILL_READ && macro_set == set_of(fill_head_level, walk_va));
+  assign fill_set_busy = (drive_op == OP_FILL_READ && drive_address == set_of(fill_head_level, fill_head_va))
+                         || (macro_op == OP_FILL_READ && macro_set == set_of(fill_head_level, fill_head_va));
 
   assign fill_write_due   = compare_op == OP_FILL_READ && !compare_skip && !kill_fill;
   assign sweep_write_due  = compare_op == OP_SWEEP_READ && compare_match != 2'b00;
@@ -248,14 +253,14 @@ module walk_cache
     else if (issue_clear || issue_sweep_read)
       drive_address <= sweep_set;
     else if (issue_fill_read)
-      drive_address <= set_of(fill_head_level, walk_va);
+      drive_address <= set_of(fill_head_level, fill_head_va);
     else
       drive_address <= set_of(probe_level, walk_va);
 
     if (fill_write_due)
       drive_tag_word <= compare_tag;
     else if (issue_fill_read)
-      drive_tag_word <= tag_of(fill_head_level, walk_asid, walk_va);
+      drive_tag_word <= tag_of(fill_head_level, fill_head_asid, fill_head_va);
     else if (issue_probe)
       drive_tag_word <= tag_of(probe_level, walk_asid, walk_va);
     else
@@ -350,14 +355,16 @@ module walk_cache
   end
 
   // Queue the fills in arrival order until their reads are issued
-  // The walk's ASID and VA are read at the issue, so a fill whose walk entry is restarted before then
-  // is dropped. A dropped head is popped without a read.
+  // Each fill keeps its walk's ASID and VA, so the set compare of the head starts at flops. A fill
+  // whose walk entry is restarted before its read is issued is dropped, and a dropped head is popped
+  // without a read.
   assign fill_push          = fill_valid && !kill_fill;
   assign fill_pop           = fill_count != 3'd0 && (issue_fill_read || !fill_live[fill_read_pointer]);
   assign fill_pending       = fill_count != 3'd0 && fill_live[fill_read_pointer];
-  assign fill_pending_index = fill_index_q[fill_read_pointer];
   assign fill_head_level    = fill_level_q[fill_read_pointer];
   assign fill_head_data     = fill_data_q[fill_read_pointer];
+  assign fill_head_asid     = fill_asid_q[fill_read_pointer];
+  assign fill_head_va       = fill_va_q[fill_read_pointer];
 
   // Hold the read data unless four more fills fit, because three beats may already be past the
   // registered axi_rready and it admits one more before the hold reaches it
@@ -388,6 +395,8 @@ module walk_cache
     logic [4:0]  index_r;
     logic [1:0]  level_r;
     logic [63:0] data_r;
+    logic [11:0] asid_r;
+    logic [47:21] va_r;
 
     assign load    = fill_push && fill_write_pointer == 2'(slot);
     assign restart = (start_valid[0] && start_index[4:0] == fill_index_q[slot])
@@ -413,12 +422,16 @@ module walk_cache
       index_r <= fill_index;
       level_r <= fill_level;
       data_r  <= fill_data;
+      asid_r  <= fill_asid;
+      va_r    <= fill_va;
     end
 
     assign fill_live[slot]    = live_r;
     assign fill_index_q[slot] = index_r;
     assign fill_level_q[slot] = level_r;
     assign fill_data_q[slot]  = data_r;
+    assign fill_asid_q[slot]  = asid_r;
+    assign fill_va_q[slot]    = va_r;
   end
 
   // Latch the invalidation arguments

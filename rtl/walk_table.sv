@@ -28,11 +28,10 @@ module walk_table
   output logic [1:0]                    start_valid,
   output logic [2*WALK_INDEX_WIDTH-1:0] start_index,
   output logic [1:0]                    start_kind,
-  output logic [23:0]                   start_asid,
-  output logic [71:0]                   start_va,
   output logic [79:0]                   start_root,
-  output logic [73:0]                   start_ctx_key,
   output logic [WALKS-1:0]              entry_stale,
+  output logic [WALKS*48-1:0]           entry_key,
+  output logic [WALKS-1:0]              entry_kind,
 
   // Walker reports
   input  logic                          narrow_valid,
@@ -62,13 +61,13 @@ module walk_table
   output logic [1:0]                    wdone_reason,
   output logic [47:12]                  wdone_va,
   output logic                          wdone_pre_response,
-  output logic                          wdone_stale,
   output logic [51:12]                  wdone_pa,
   output logic [1:0]                    wdone_size,
   output logic [15:0]                   wdone_domain,
   output logic [11:0]                   wdone_asid,
   output logic [51:12]                  wdone_root,
-  output logic [36:0]                   wdone_ctx_key,
+  output logic                          ctx_fill_next,
+  output logic [36:0]                   ctx_fill_next_key,
 
   // IOTLB fill
   output logic                          fill_valid,
@@ -97,6 +96,10 @@ module walk_table
 
   // Early compare results, three parts per entry and port
   logic [2:0]  t_eq_q [2][WALKS];
+  logic [2:0]  t_eq_next [2][WALKS];
+  logic [1:0]  width_next [WALKS];
+  logic [WALKS-1:0] wait_match_q [2];
+  logic [WALKS-1:0] take_match_q [2];
   logic [2:0]  cross_eq_q;
 
   // Ports unpacked
@@ -107,9 +110,10 @@ module walk_table
   // Decisions
   logic [2:0]       r_eq [2][WALKS];
   logic [WALKS-1:0] r_match [2];
-  logic [WALKS-1:0] t_match [2];
-  logic [WALKS-1:0] waitable;
-  logic [WALKS-1:0] takeable;
+  logic [1:0]       state_next [WALKS];
+  logic             stale_next [WALKS];
+  logic [WALKS-1:0] waitable_next;
+  logic [WALKS-1:0] takeable_next;
   logic [WALKS-1:0] free_vec;
   logic [WALKS-1:0] first_free;
   logic [WALKS-1:0] last_free;
@@ -126,7 +130,6 @@ module walk_table
   logic [1:0]       advance;
   logic [2:0]       rt_eq [2][2];
   logic [2:0]       rr_eq;
-  logic [2:0]       tt_eq;
   logic [WALKS-1:0] hold_extend;
 
   // Broadcast register
@@ -140,8 +143,14 @@ module walk_table
   logic [15:0]                 bcast_domain_q;
   logic [11:0]                 bcast_asid_q;
   logic [39:0]                 bcast_root_q;
-  logic [47:0]                 bcast_key;
-  logic                        bcast_kind;
+  logic [47:0]                 bcast_key_q;
+  logic                        bcast_kind_q;
+  logic                        bcast_stale_q;
+  logic                        bcast_pre_response_q;
+  logic [47:0]                 done_key;
+  logic                        done_kind;
+  logic                        done_stale;
+  logic                        done_pre_response;
 
   // Compare two keys in three parts: ASID and VA[47:30], VA[29:21], VA[20:12]
   function automatic logic [2:0] key_compare(input logic [47:0] a, input logic a_kind,
@@ -224,16 +233,12 @@ module walk_table
         rt_eq[p][q] = key_compare(r_key_port[p], r_kind[p], t_key_port[q], t_kind[q]);
     end
     rr_eq = key_compare(r_key_port[0], r_kind[0], r_key_port[1], r_kind[1]);
-    tt_eq = key_compare(t_key_port[0], t_kind[0], t_key_port[1], t_kind[1]);
   end
 
   // Classify the entries
   always_comb begin
     for (int e = 0; e < WALKS; e++) begin
       free_vec[e] = state_q[e] == ENTRY_FREE;
-      waitable[e] = state_q[e] == ENTRY_WALKING && !stale_q[e];
-      takeable[e] = (state_q[e] == ENTRY_DONE || state_q[e] == ENTRY_HOLD) && kind_q[e] == WALK_KIND_PAGE
-                    && translated_q[e] && !stale_q[e];
       hold_extend[e] = r_match[0][e] || r_match[1][e];
     end
     first_free = lowest_one(free_vec);
@@ -243,16 +248,14 @@ module walk_table
   end
 
   // Merge check in stage T
-  // The compare results come registered from stage R and are only masked here by the entry's
-  // current width and state, so the check and the allocation fit in the T cycle.
+  // The compare results come registered from stage R, already cut to the entry's width and masked
+  // by the entry's state, so the check and the allocation fit in the T cycle.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      for (int e = 0; e < WALKS; e++)
-        t_match[p][e] = width_match(t_eq_q[p][e], width_q[e]);
-      wait_sel[p] = lowest_one(t_match[p] & waitable);
-      take_sel[p] = lowest_one(t_match[p] & takeable);
-      wait_any[p] = |(t_match[p] & waitable);
-      take_any[p] = |(t_match[p] & takeable);
+      wait_sel[p] = lowest_one(wait_match_q[p]);
+      take_sel[p] = lowest_one(take_match_q[p]);
+      wait_any[p] = |wait_match_q[p];
+      take_any[p] = |take_match_q[p];
     end
 
     need_alloc[0] = t_request[0] && !take_any[0] && !wait_any[0];
@@ -310,19 +313,38 @@ module walk_table
 
   // Carry the early compare into stage T
   // A write that moves into T takes its R compare, with the entries allocated in this cycle compared
-  // against the T write that allocated them. A write held in T adds only the other port's allocation.
+  // against the T write that allocated them. A write held in T adds only the other port's allocation,
+  // whose key it already holds compared in cross_eq_q.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < WALKS; e++) begin
+        t_eq_next[p][e] = t_eq_q[p][e];
+        if (advance[p]) begin
+          if (alloc_vec[0][e])
+            t_eq_next[p][e] = rt_eq[p][0];
+          else if (alloc_vec[1][e])
+            t_eq_next[p][e] = rt_eq[p][1];
+          else
+            t_eq_next[p][e] = r_eq[p][e];
+        end else if (alloc_vec[1 - p][e]) begin
+          t_eq_next[p][e] = cross_eq_q;
+        end
+      end
+    end
+  end
+
+  // Register the compare as it stands and as the next cycle's merge candidates, which take the
+  // entry's next width and state
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int e = 0; e < WALKS; e++) begin
-        if (advance[p]) begin
-          if (alloc_vec[0][e])
-            t_eq_q[p][e] <= rt_eq[p][0];
-          else if (alloc_vec[1][e])
-            t_eq_q[p][e] <= rt_eq[p][1];
-          else
-            t_eq_q[p][e] <= r_eq[p][e];
-        end else if (alloc_vec[1 - p][e]) begin
-          t_eq_q[p][e] <= tt_eq;
+        t_eq_q[p][e] <= t_eq_next[p][e];
+        if (!rst_n) begin
+          wait_match_q[p][e] <= 1'b0;
+          take_match_q[p][e] <= 1'b0;
+        end else begin
+          wait_match_q[p][e] <= width_match(t_eq_next[p][e], width_next[e]) && waitable_next[e];
+          take_match_q[p][e] <= width_match(t_eq_next[p][e], width_next[e]) && takeable_next[e];
         end
       end
     end
@@ -335,6 +357,61 @@ module walk_table
   end
 
   // Step the entry states
+  always_comb begin
+    for (int e = 0; e < WALKS; e++) begin
+      state_next[e] = state_q[e];
+      case (state_q[e])
+        ENTRY_FREE: begin
+          if (alloc_vec[0][e] || alloc_vec[1][e])
+            state_next[e] = ENTRY_WALKING;
+        end
+        ENTRY_WALKING: begin
+          if (done_valid && done_index == WALK_INDEX_WIDTH'(e))
+            state_next[e] = ENTRY_DONE;
+        end
+        ENTRY_DONE: begin
+          if (fill_valid && bcast_index_q == WALK_INDEX_WIDTH'(e))
+            state_next[e] = ENTRY_HOLD;
+          else
+            state_next[e] = ENTRY_FREE;
+        end
+        default: begin
+          if (stale_q[e])
+            state_next[e] = ENTRY_FREE;
+          else if (!hold_count_q[e] && !hold_extend[e])
+            state_next[e] = ENTRY_FREE;
+        end
+      endcase
+
+      stale_next[e] = stale_q[e];
+      if (alloc_vec[0][e] || alloc_vec[1][e])
+        stale_next[e] = inv_start || sweeping;
+      else if (inv_start && state_q[e] != ENTRY_FREE)
+        stale_next[e] = 1'b1;
+    end
+  end
+
+  // Classify the entries for the next merge check
+  always_comb begin
+    logic kind_next;
+    logic translated_next;
+    for (int e = 0; e < WALKS; e++) begin
+      if (alloc_vec[0][e])
+        kind_next = t_kind[0];
+      else if (alloc_vec[1][e])
+        kind_next = t_kind[1];
+      else
+        kind_next = kind_q[e];
+      if (done_valid && done_index == WALK_INDEX_WIDTH'(e))
+        translated_next = done_status == WALK_TRANSLATED;
+      else
+        translated_next = translated_q[e];
+      waitable_next[e] = state_next[e] == ENTRY_WALKING && !stale_next[e];
+      takeable_next[e] = (state_next[e] == ENTRY_DONE || state_next[e] == ENTRY_HOLD)
+                         && kind_next == WALK_KIND_PAGE && translated_next && !stale_next[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < WALKS; e++) begin
       if (!rst_n) begin
@@ -343,38 +420,9 @@ module walk_table
         pre_response_q[e] <= 1'b0;
         hold_count_q[e] <= 1'b0;
       end else begin
-        case (state_q[e])
-          ENTRY_FREE: begin
-            if (alloc_vec[0][e] || alloc_vec[1][e])
-              state_q[e] <= ENTRY_WALKING;
-          end
-          ENTRY_WALKING: begin
-            if (done_valid && done_index == WALK_INDEX_WIDTH'(e))
-              state_q[e] <= ENTRY_DONE;
-          end
-          ENTRY_DONE: begin
-            if (fill_valid && bcast_index_q == WALK_INDEX_WIDTH'(e))
-              state_q[e] <= ENTRY_HOLD;
-            else
-              state_q[e] <= ENTRY_FREE;
-          end
-          default: begin
-            if (stale_q[e])
-              state_q[e] <= ENTRY_FREE;
-            else if (!hold_count_q[e] && !hold_extend[e])
-              state_q[e] <= ENTRY_FREE;
-          end
-        endcase
-
-        if (state_q[e] == ENTRY_DONE)
-          hold_count_q[e] <= 1'b1;
-        else
-          hold_count_q[e] <= 1'b0;
-
-        if (alloc_vec[0][e] || alloc_vec[1][e])
-          stale_q[e] <= inv_start || sweeping;
-        else if (inv_start && state_q[e] != ENTRY_FREE)
-          stale_q[e] <= 1'b1;
+        state_q[e] <= state_next[e];
+        stale_q[e] <= stale_next[e];
+        hold_count_q[e] <= state_q[e] == ENTRY_DONE;
 
         if (alloc_vec[0][e] || alloc_vec[1][e])
           pre_response_q[e] <= 1'b0;
@@ -385,17 +433,23 @@ module walk_table
   end
 
   // Narrow the compare width as the walk reads down, and to the leaf at its end
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int e = 0; e < WALKS; e++) begin
+      width_next[e] = width_q[e];
       if (alloc_vec[0][e])
-        width_q[e] <= t_kind[0] == WALK_KIND_CONTEXT ? 2'd2 : 2'd0;
+        width_next[e] = t_kind[0] == WALK_KIND_CONTEXT ? 2'd2 : 2'd0;
       else if (alloc_vec[1][e])
-        width_q[e] <= t_kind[1] == WALK_KIND_CONTEXT ? 2'd2 : 2'd0;
+        width_next[e] = t_kind[1] == WALK_KIND_CONTEXT ? 2'd2 : 2'd0;
       else if (done_valid && done_index == WALK_INDEX_WIDTH'(e) && done_status == WALK_TRANSLATED)
-        width_q[e] <= done_size == SIZE_4K ? 2'd2 : (done_size == SIZE_2M ? 2'd1 : 2'd0);
+        width_next[e] = done_size == SIZE_4K ? 2'd2 : (done_size == SIZE_2M ? 2'd1 : 2'd0);
       else if (narrow_valid && narrow_index == WALK_INDEX_WIDTH'(e) && state_q[e] == ENTRY_WALKING)
-        width_q[e] <= narrow_width;
+        width_next[e] = narrow_width;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < WALKS; e++)
+      width_q[e] <= width_next[e];
   end
 
   // Load entry keys and results through gated clocks
@@ -462,7 +516,6 @@ module walk_table
     logic                        start_clk;
     logic [WALK_INDEX_WIDTH-1:0] index_r;
     logic                        kind_r;
-    logic [47:0]                 key_r;
     logic [39:0]                 root_r;
 
     clock_gate u_start_gate (
@@ -475,21 +528,21 @@ module walk_table
     always_ff @(posedge start_clk) begin
       index_r <= encode(alloc_vec[p]);
       kind_r <= t_kind[p];
-      key_r <= t_key_port[p];
       root_r <= t_root_port[p];
     end
 
     assign start_index[WALK_INDEX_WIDTH*p +: WALK_INDEX_WIDTH] = index_r;
     assign start_kind[p] = kind_r;
-    assign start_asid[12*p +: 12] = key_r[47:36];
-    assign start_va[36*p +: 36] = key_r[35:0];
     assign start_root[40*p +: 40] = root_r;
-    assign start_ctx_key[37*p +: 37] = key_r[36:0];
   end
 
+  // Lend the entries to the walker, which keeps no copy of its own
   always_comb begin
-    for (int e = 0; e < WALKS; e++)
+    for (int e = 0; e < WALKS; e++) begin
       entry_stale[e] = stale_q[e];
+      entry_key[48*e +: 48] = key_q[e];
+      entry_kind[e] = kind_q[e];
+    end
   end
 
   // Register the walk end for one broadcast cycle
@@ -498,6 +551,27 @@ module walk_table
       bcast_valid_q <= 1'b0;
     else
       bcast_valid_q <= done_valid;
+  end
+
+  // Read the ending walk's entry ahead of the broadcast register
+  // The entry is WALKING here, so its key holds and its flags take only this cycle's invalidation start
+  // or page response. The broadcast then drives the IOTLB fill from flops, and the context cache
+  // registers its own fill from the values sent a cycle ahead.
+  always_comb begin
+    done_key = '0;
+    done_kind = 1'b0;
+    done_stale = 1'b0;
+    done_pre_response = 1'b0;
+    for (int e = 0; e < WALKS; e++) begin
+      if (done_index == WALK_INDEX_WIDTH'(e)) begin
+        done_key = key_q[e];
+        done_kind = kind_q[e];
+        done_stale = stale_q[e] || inv_start;
+        done_pre_response = pre_response_q[e] || prs_success;
+      end
+    end
+    ctx_fill_next = done_valid && done_status == WALK_CTX_OK && !done_stale;
+    ctx_fill_next_key = done_key[36:0];
   end
 
   logic bcast_clk;
@@ -519,48 +593,40 @@ module walk_table
     bcast_domain_q <= done_domain;
     bcast_asid_q <= done_asid;
     bcast_root_q <= done_root;
+    bcast_key_q <= done_key;
+    bcast_kind_q <= done_kind;
+    bcast_stale_q <= done_stale;
+    bcast_pre_response_q <= done_pre_response;
   end
 
   always_comb begin
-    bcast_key = '0;
-    bcast_kind = 1'b0;
-    wdone_pre_response = 1'b0;
-    wdone_stale = 1'b0;
-    for (int e = 0; e < WALKS; e++) begin
-      if (bcast_index_q == WALK_INDEX_WIDTH'(e)) begin
-        bcast_key = key_q[e];
-        bcast_kind = kind_q[e];
-        wdone_pre_response = pre_response_q[e];
-        wdone_stale = stale_q[e];
-      end
-    end
     wdone_valid = bcast_valid_q;
     wdone_index = bcast_index_q;
     wdone_status = bcast_status_q;
     wdone_level = bcast_level_q;
     wdone_reason = bcast_reason_q;
-    wdone_va = bcast_key[35:0];
+    wdone_va = bcast_key_q[35:0];
+    wdone_pre_response = bcast_pre_response_q;
     wdone_pa = bcast_pa_q;
     wdone_size = bcast_size_q;
     wdone_domain = bcast_domain_q;
     wdone_asid = bcast_asid_q;
     wdone_root = bcast_root_q;
-    wdone_ctx_key = bcast_key[36:0];
   end
 
   // Fill the IOTLB with the walk's own 4 KB page in the broadcast cycle
   always_comb begin
-    fill_valid = bcast_valid_q && bcast_kind == WALK_KIND_PAGE && bcast_status_q == WALK_TRANSLATED
-                 && !wdone_stale;
-    fill_bank = bcast_key[1:0];
-    fill_set = bcast_key[8:2];
+    fill_valid = bcast_valid_q && bcast_kind_q == WALK_KIND_PAGE && bcast_status_q == WALK_TRANSLATED
+                 && !bcast_stale_q;
+    fill_bank = bcast_key_q[1:0];
+    fill_set = bcast_key_q[8:2];
     fill_tag = '0;
     fill_tag[TAG_VALID] = 1'b1;
-    fill_tag[TAG_ASID_MSB:TAG_ASID_LSB] = bcast_key[47:36];
-    fill_tag[TAG_VPN_MSB:TAG_VPN_LSB] = bcast_key[35:9];
+    fill_tag[TAG_ASID_MSB:TAG_ASID_LSB] = bcast_key_q[47:36];
+    fill_tag[TAG_VPN_MSB:TAG_VPN_LSB] = bcast_key_q[35:9];
     fill_tag[TAG_SIZE_MSB:TAG_SIZE_LSB] = bcast_size_q;
     fill_data = '0;
-    fill_data[DATA_PA_MSB:DATA_PA_LSB] = page_pa(bcast_pa_q, bcast_size_q, bcast_key[17:0]);
+    fill_data[DATA_PA_MSB:DATA_PA_LSB] = page_pa(bcast_pa_q, bcast_size_q, bcast_key_q[17:0]);
     fill_data[DATA_WRITE] = 1'b1;
   end
 

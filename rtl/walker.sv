@@ -10,11 +10,12 @@ module walker
   input  logic [1:0]         start_valid,
   input  logic [9:0]         start_index,
   input  logic [1:0]         start_kind,
-  input  logic [23:0]        start_asid,
-  input  logic [71:0]        start_va,
   input  logic [79:0]        start_root,
-  input  logic [73:0]        start_ctx_key,
   input  logic [WALKS-1:0]   entry_stale,
+
+  // walk keys held in the walk table
+  input  logic [WALKS*48-1:0] table_key,
+  input  logic [WALKS-1:0]   table_kind,
 
   // merge compare narrowing
   output logic               narrow_valid,
@@ -97,12 +98,14 @@ module walker
   logic [WALKS-1:0][11:0] entry_asid;
   logic [WALKS-1:0][39:0] entry_pointer;
 
-  // Take the key of a context fetch in place of the VA
-  logic [36:0] start_key [2];
-
-  for (genvar slot = 0; slot < 2; slot++) begin : g_start
-    assign start_key[slot] = start_kind[slot] == WALK_KIND_CONTEXT ? start_ctx_key[slot*37 +: 37]
-                                                                  : {1'b0, start_va[slot*36 +: 36]};
+  // Read kind, key and ASID from the walk table entry
+  // The table writes them a cycle ahead of the start and keeps them until the entry is allocated again,
+  // which is never earlier than three cycles after the walk end.
+  for (genvar e = 0; e < WALKS; e++) begin : g_table
+    assign entry_kind[e] = table_kind[e];
+    assign entry_key[e]  = table_key[48*e +: 37];
+    assign entry_va[e]   = table_key[48*e + 9 +: 27];
+    assign entry_asid[e] = table_key[48*e + 36 +: 12];
   end
 
   // read data from the AXI master
@@ -310,8 +313,6 @@ module walker
   logic         cache_hit;
   logic [63:0]  cache_data;
   logic         fill_valid;
-  logic         fill_pending;
-  logic [4:0]   fill_pending_index;
   logic         fill_hold;
 
   // Fill levels 4, 3 and 2 unless the walk has gone stale
@@ -420,13 +421,9 @@ module walker
     assign read_here         = check_select[e];
 
     logic        start_kind_here;
-    logic [11:0] start_asid_here;
-    logic [36:0] start_key_here;
     logic [39:0] start_root_here;
 
     assign start_kind_here = start_second_slot ? start_kind[1]     : start_kind[0];
-    assign start_asid_here = start_second_slot ? start_asid[23:12] : start_asid[11:0];
-    assign start_key_here  = start_second_slot ? start_key[1]      : start_key[0];
     assign start_root_here = start_second_slot ? start_root[79:40] : start_root[39:0];
 
     // state and narrowing
@@ -478,25 +475,6 @@ module walker
         level_q <= read_level;
     end
 
-    // kind, key and ASID
-    logic        kind_q;
-    logic [36:0] key_q;
-    logic [11:0] asid_q;
-    logic        start_clk;
-
-    clock_gate u_start_gate (
-      .clk         (clk),
-      .enable      (start_here),
-      .test_enable (scan_en),
-      .gclk        (start_clk)
-    );
-
-    always_ff @(posedge start_clk) begin
-      kind_q <= start_kind_here;
-      key_q  <= start_key_here;
-      asid_q <= start_asid_here;
-    end
-
     // table pointer
     logic [39:0] pointer_q;
     logic        pointer_load;
@@ -524,10 +502,6 @@ module walker
     assign entry_level[e]       = level_q;
     assign entry_narrow[e]      = narrow_q;
     assign entry_narrow_deep[e] = narrow_deep_q;
-    assign entry_kind[e]        = kind_q;
-    assign entry_key[e]         = key_q;
-    assign entry_va[e]          = key_q[35:9];
-    assign entry_asid[e]        = asid_q;
     assign entry_pointer[e]     = pointer_q;
   end
 
@@ -545,21 +519,23 @@ module walker
   assign probe_index = encode(probe_grant);
   assign probe_level = probe_table_level - 2'd1;
 
-  // Read the ASID and VA of the pending fill's walk, else of the probing walk. A pending fill
-  // holds back probes, so the two never need the port in one cycle.
-  logic [WALKS-1:0] walk_select;
-
-  for (genvar e = 0; e < WALKS; e++) begin : g_walk_select
-    assign walk_select[e] = fill_pending ? fill_pending_index == 5'(e) : probe_grant[e];
-  end
+  // Read the ASID and VA of the probing walk, and those of the filling walk for the fill queue
+  logic [11:0]  fill_asid;
+  logic [47:21] fill_va;
 
   always_comb begin
     walk_asid = 12'd0;
     walk_va   = 27'd0;
+    fill_asid = 12'd0;
+    fill_va   = 27'd0;
     for (int e = 0; e < WALKS; e++) begin
-      if (walk_select[e]) begin
+      if (probe_grant[e]) begin
         walk_asid = walk_asid | entry_asid[e];
         walk_va   = walk_va | entry_va[e];
+      end
+      if (check_index == 5'(e)) begin
+        fill_asid = entry_asid[e];
+        fill_va   = entry_va[e];
       end
     end
   end
@@ -583,8 +559,8 @@ module walker
     .fill_index         (check_index),
     .fill_level         (check_level - 2'd1),
     .fill_data          (check_data),
-    .fill_pending       (fill_pending),
-    .fill_pending_index (fill_pending_index),
+    .fill_asid          (fill_asid),
+    .fill_va            (fill_va),
     .fill_hold          (fill_hold),
     .start_valid        (start_valid),
     .start_index        (start_index),
@@ -687,6 +663,8 @@ module walker
   logic [8:0]   request_table_index;
   logic [51:3]  request_address;
   logic [51:12] context_page;
+  logic [29:0]  context_low;
+  logic [10:0]  context_high_next;
 
   always_comb begin
     case (request_level)
@@ -697,7 +675,11 @@ module walker
     endcase
   end
 
-  assign context_page    = cfg_ctx_base + 40'(request_key[36:8]);
+  // Add the key to the low base bits and select the upper bits by the carry, because the key is
+  // late and the base is static
+  assign context_low       = {1'b0, cfg_ctx_base[40:12]} + {1'b0, request_key[36:8]};
+  assign context_high_next = cfg_ctx_base[51:41] + 11'd1;
+  assign context_page      = {context_low[29] ? context_high_next : cfg_ctx_base[51:41], context_low[28:0]};
   assign request_address = request_kind == WALK_KIND_CONTEXT ? {context_page, request_key[7:0], 1'b0}
                                                             : {request_pointer, request_table_index};
 
