@@ -98,3 +98,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      -
      -
      - `008 <008_context_capacity.rst>`_
+   * - 009
+     - b31033d
+     - detailed placement, RTL timing fixes
+     - -41.9
+     - -1.7
+     - not timed (no tree)
+     - not routed
+     - not routed
+     - 89,499 cells
+     - `009 <009_rtl_timing.rst>`_
