@@ -72,7 +72,8 @@ a released entry enters the egress queue one cycle later, an invalidation clears
 entries in the cycle after its start, and a context fill writes its entry in the cycle after the
 broadcast. A write looked up in that cycle misses and fetches its context again, which gives the same
 result. The costs are one cycle more for each re-lookup and replay, parking of one stream's writes
-slowed from one every two cycles to one every three, and 3,600 more synthesized cells.
+slowed from one every two cycles to one every three, and 81,560 synthesized cells against 79,169 at
+commit d7e317a.
 
 Runs c and d differ by about 1 ps although their netlists differ, so the last figure can move by some
 tens of picoseconds on a rebuild. Nothing after placement was run on this RTL: no tree, routing, fast
