@@ -48,4 +48,4 @@ All 12 runs pass in 17.7 s together. The four survivors change nothing that the 
 
 The specification does not state what a lookup that falls in the cycle in which a context fetch fills
 its own context sees. The page-walk rules say that such a lookup takes the fill, and there is no
-matching rule for contexts. That sentence is still to be written.
+matching rule for contexts. The rule was written with the timing fixes of run 009 (commit b31033d).

@@ -8,7 +8,7 @@ page request goes out, and is retried in arrival order when the page response ar
 level, `tsumebite_iommu`, in SystemVerilog, laid out on ASAP7 with M8 and M9 removed at 1.0 GHz, with
 21 SRAM macros.
 
-![Macros, pins and placement density of the placed design, run 002](runs/layout.png)
+![Macros and placement density of the repaired database before routing, run 010](runs/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level contract
 [doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst),
@@ -17,35 +17,35 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 
 ## Status
 
-The design is **not signed off**. It has been taken once through synthesis, placement, clock trees,
-timing repair and global routing at full size, with setup repair left out because the RTL still misses
-the clock by far. Detailed routing of that pass did not finish within the session (run 007), so there is
-no routed database, GDS or whole sign-off run yet. Each figure names the run that gave it, and the runs
+The design is **not signed off**. The RTL now places within the clock's aim at the slow corner (run 009,
+commit b31033d), but no layout has been made from that RTL yet. The second full pass (run 010) was
+built from commit d7e317a, whose RTL is the one before the timing fixes, with setup repair left out.
+It reached detailed routing, which was still running when these figures were written, so there is no
+routed database, GDS or whole sign-off run yet. Each figure names the run that gave it, and the runs
 table in [runs/index.rst](runs/index.rst) gives the commit of each run.
-
-The layout of runs 006 and 007 was built from commit 2f4eae3. The RTL changed after it (commit 5ed5bbe:
-IOTLB replacement, walk-cache fill queue, parking of older writes), so the layout is one RTL version
-behind the bench figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | run 005, commit 5ed5bbe |
-| hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 005, commit 5ed5bbe |
-| testbench runs passing | 12 of 12 | 12 of 12 | run 005, commit 5ed5bbe |
-| line and branch coverage | 90% each | 99.6% of lines, 99.0% of branches | run 005, commit 5ed5bbe |
-| mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | run 008, commit 4653020 |
-| synthesized cells | about 50,000 placed | 78,819 at `WALKS` = 12 | run 006 |
-| placed cells before the tree (tap, fill and decap aside) | nearest 50,000 | 91,232 | run 006 |
-| cells after the tree and hold repair | | 99,443 | run 006 |
+| hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | run 009, commit b31033d |
+| hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 009, commit b31033d |
+| testbench runs passing | 12 of 12 | 12 of 12 | run 009, commit b31033d |
+| line and branch coverage | 90% each | 99.66% of lines, 99.04% of branches | run 009, commit b31033d |
+| mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | run 008, commit 4653020 (RTL before the timing fixes) |
+| synthesized cells | about 50,000 placed | 81,560 at `WALKS` = 12 | run 009 |
+| placed cells before the tree (tap, fill and decap aside) | nearest 50,000 | 89,499 | run 009 |
 | `WALKS` | 12 to 24 | 12 | run 001 |
-| placed setup slack at SS on `clk` (no tree) | no worse than -50 ps | -412 ps | run 006 |
-| setup slack at SS after the tree, no setup repair | 0 | -632 ps | run 006 |
-| hold slack after repair (estimate) | 0 | 4.2 ps at SS, 0.8 ps at FF | run 006 |
-| SLVT share | at most 25% | 3 of 99,443 cells | run 006 |
-| outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um, 56.0% at the start | run 006 |
-| `clk` insertion delay and skew at SS | 350 ps, 40 ps | 514 ps, 147 ps | run 006 |
-| global route overflow | 0 | 0 | run 007 |
-| router DRC | 0 | 34,384 after the second of the router's passes; stopped in the third | run 007 |
+| placed setup slack at SS on `clk` (no tree) | no worse than -50 ps | -41.9 ps (TNS -1.7 ns, 98 endpoints) | run 009, commit b31033d |
+| cells after the tree and hold repair | | 100,407 | run 010, commit d7e317a |
+| setup slack at SS after the tree, no setup repair | 0 | -602 ps | run 010, commit d7e317a |
+| hold slack after repair (estimate) | 0 | 4.1 ps at SS, 0.9 ps at FF | run 010, commit d7e317a |
+| SLVT share | at most 25% | 2 of 100,407 cells | run 010 |
+| outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um, 56.2% at the start, 59% placed | run 010 |
+| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 519 ps, 156 ps | run 010 |
+| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 228 ps, 27 ps | run 010 |
+| global route overflow | 0 | 0 | run 010 |
+| router DRC | 0 | 24,294 after the second of the router's passes, still routing | run 010 |
+| sign-off gatesim, equiv, crossings, size on the repaired database | pass | pass | run 010 |
+| sign-off rtl on the repaired database | pass | fails (14,550 of 19,423 registers not proved, cause not found) | run 010 |
 | GDS layer check, static IR drop, whole sign-off run | clean, 3% | not run (no routed database) | |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
@@ -58,31 +58,32 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 - The whole RTL with all 21 macros behind wrappers, own macro models in `sim/`, and the self-checking
   testbench with its transaction-level reference model (`tb/`). Every run passes, and coverage and
   mutants run in CI.
+- Placed timing: -41.9 ps at SS on `clk` after the RTL fixes of run 009.
 - Constraints by mode and clock-domain crossings by scheme (sign-off's crossing check passes on the
-  repaired database of run 006), the trimmed technology with its check, and the flow through global
+  repaired database of run 010), the trimmed technology with its check, and the flow through global
   routing: synthesis, floorplan, grid, scan replacement, global placement with stitching, placement
   repair, clock trees with the scan chains ordered by clock leaf, and timing repair with a buffer at every
-  port. The stage scripts for ECO, fill and GDS, and hand-off views exist but have not run on this design.
+  port. The fill and GDS stage ran on an unrouted database as a trial and streamed the grid's own
+  macro-pin vias after a fix (they had been dropped with a warning only); the ECO and hand-off view
+  stages have not run on a routed database.
 - Own checks: flow checks, floorplan and scan targets, four-state reset simulation, scan shift simulation
   of the netlist (all 16 chains pass on the placed database), GDS layer check, clock skew and insertion
   report, each seen to fail on bad inputs.
 
 ### Open
 
-- Timing: the RTL misses the 1 ns clock by about 400 ps at placement. The worst paths are the walk-end
-  broadcast through the re-lookup pick into stage B, the descriptor reservation compare, the context
-  cache fill enables (which also drive clock-gate enables, and lose the tree's latency below the gate) and
-  the egress header load. Setup repair was left out of the first full pass for that reason.
-- Size: 78,819 synthesized and about 99,000 cells after the tree at the smallest `WALKS`, against the
+- Layout of the current RTL: the timing fixes of run 009 have been taken only to placement. The next
+  pass builds them through the tree, routing and the whole sign-off run, with setup repair.
+- Routing time: the detailed router took 55 minutes for its first pass and 70 for its second on 10
+  threads (run 010), far slower than the design's size suggests. The M2 to M5 via stacks under the
+  0.216 um M5 straps every 4.32 um are the first suspect; the router's violation report by type has not
+  been read yet.
+- Sign-off `rtl` fails on the repaired database of run 010, with unpacked-array registers left unpaired;
+  the cause is not found (run 010).
+- Size: 81,560 synthesized and about 100,000 cells after the tree at the smallest `WALKS`, against the
   50,000 target. The pending buffer, context cache and walk table hold most of the flops.
-- Clock tree: insertion delay and skew are well over the specification's targets, and the IOTLB
-  data macros are clocked within 13 ps of their registers instead of 30 to 50 ps ahead.
-- Routing: the detailed router left 106,378 violations after its first pass and 34,384 after its second,
-  and was stopped in its third when the session ended (run 007). The ECO, fill, GDS, layer check, views and the whole sign-off
-  run wait for it.
-- Scan stitching leaves the RTL's tie net of a `scan_out` port under the port's name when the net still
-  feeds other constant inputs, which joins it to the port in a written netlist. The finish stage renames
-  such nets; the fix at the source (in `flow/scan_stitch.tcl`) is not in yet.
+- Clock tree: insertion delay and skew are well over the specification's targets.
+- The RTL is not frozen: the timing fixes have not been through a tree, routing or gate-level run.
 - The items listed in [signoff/pending](signoff/pending).
 
 ## Building and testing
