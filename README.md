@@ -39,7 +39,7 @@ table in [runs/index.rst](runs/index.rst) gives the commit of each run.
 | setup slack at SS after the tree, no setup repair | 0 | -602 ps | run 010, commit d7e317a |
 | hold slack after repair (estimate) | 0 | 4.1 ps at SS, 0.9 ps at FF | run 010, commit d7e317a |
 | SLVT share | at most 25% | 2 of 100,407 cells | run 010 |
-| outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um, 56.2% at the start, 59% placed | run 010 |
+| outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um; 56.2% at the start and 59% placed (run 010); 57.45% at the start with the timing fixes, over the 57% bound | run 010; CI check of commit a4b748f |
 | `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 519 ps, 156 ps | run 010 |
 | `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 228 ps, 27 ps | run 010 |
 | global route overflow | 0 | 0 | run 010 |
