@@ -371,6 +371,7 @@
       if (int'(model.context_reads) - contexts_mark != 8)
         fail($sformatf("8 new streams made %0d context reads, expected 8", int'(model.context_reads) - contexts_mark));
       context_capacity();
+      context_fill_edge();
       two_ways_each_bank(a, b);
       walks_in_flight(a, b);
       fills_of_one_set(a, b);
@@ -421,6 +422,72 @@
       reads_made = int'(model.context_reads) - reads_mark;
       if (reads_made != 1)
         fail($sformatf("revisiting a replaced context made %0d context reads, expected 1", reads_made));
+    endtask
+
+    // Fetches a new context and sends a second write of it a number of cycles after the fetch's last
+    // data beat; returns how many more times the context was read.
+    task automatic fill_probe(int serial, int delay, output int refetched);
+      stream_def s;
+      longint data_mark;
+      int reads_mark;
+      s = new_stream(serial % 2, 16'h2A00 + 16'(serial * 3), serial[1], 20'hA_0000 + 20'(serial * 17), 12'h051,
+                     16'h2A00 + 16'(serial));
+      reads_mark = int'(model.context_reads);
+      data_mark = context_data_count;
+      void'(send_stream(s, va_of({9'h0C7, 9'h031, 9'h052, 9'h073})));
+      while (context_data_count == data_mark)
+        @(posedge clk);
+      wait_clk(delay);
+      void'(send_stream(s, va_of({9'h0C7, 9'h031, 9'h052, 9'h073})));
+      drain(3000, "context fill probe");
+      refetched = int'(model.context_reads) - reads_mark - 1;
+      if (refetched < 0 || refetched > 1)
+        fail($sformatf("a context with two writes was read %0d times, expected once or twice", refetched + 1));
+    endtask
+
+    // A lookup in the cycle after a context fetch ends misses and fetches again, and from the next cycle
+    // it hits. The last offset that still misses is found twice, then every entry of the cache is probed
+    // at it. Sixty-four probes are needed because a probe's second fetch may or may not take an entry.
+    task automatic context_fill_edge();
+      int edge_delay [2];
+      int refetched;
+      int serial;
+      int early_hits;
+      note("miss: a lookup right after a context fetch, on every context cache entry");
+      invalidate_all();
+      set_traffic(0, 100, 100, 6, 6, 100);
+      serial = 0;
+
+      // Find the last offset that misses, twice
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        edge_delay[sweep] = -1;
+        for (int delay = 14; delay >= 0 && edge_delay[sweep] < 0; delay--) begin
+          fill_probe(serial++, delay, refetched);
+          if (refetched == 1)
+            edge_delay[sweep] = delay;
+        end
+      end
+      if (edge_delay[0] < 0 || edge_delay[0] != edge_delay[1]) begin
+        fail($sformatf("the last lookup that misses after a context fetch came %0d and %0d cycles after its data",
+                       edge_delay[0], edge_delay[1]));
+        return;
+      end
+      note($sformatf("miss: a second write %0d cycles after the context data still fetches again", edge_delay[0]));
+
+      // Probe every entry at that offset, and one cycle later
+      early_hits = 0;
+      for (int n = 0; n < 65; n++) begin
+        fill_probe(serial++, n == 32 ? edge_delay[0] + 1 : edge_delay[0], refetched);
+        if (n == 32 && refetched != 0)
+          fail($sformatf("a lookup %0d cycles after the context data missed, one cycle after the last miss",
+                         edge_delay[0] + 1));
+        if (n != 32 && refetched == 0)
+          early_hits++;
+      end
+      if (early_hits != 0)
+        fail($sformatf("%0d of 64 lookups in the cycle after a context fetch ended hit the cache before its fill",
+                       early_hits));
+      set_traffic(0, 100, 100, 6, 24, 100);
     endtask
 
     // Two pages of one IOTLB set, in each bank. The second page is filled either right after the first or
@@ -1497,6 +1564,7 @@
         fail("no write to the unmapped page faulted after its invalidation");
 
       inval_waits_for_walks();
+      inval_waits_for_pipeline();
 
       note("inval: INV_CMD while an invalidation is busy");
       reg_write(INV_ASID, 32'h0B1);
@@ -1561,6 +1629,96 @@
                            p));
           drain(3000, "write left on its walk");
         end
+    endtask
+
+    // A miss with no free walk entry holds B, R and T while an invalidation sweeps. Every walk entry
+    // is held by a parked write or a replay, which are outside the drain set, so only the held stages
+    // keep the invalidation busy. The write held in R looked up its page before the page moved.
+    task automatic inval_waits_for_pipeline();
+      stream_def parked [3];
+      stream_def miss;
+      stream_def hit;
+      stream_def behind;
+      bit [35:0] region;
+      bit [35:0] page;
+      bit [51:0] leaves [$];
+      bit [51:0] replay_leaf;
+      bit [31:0] data;
+      bit in_time;
+      int count;
+      note("inval: an invalidation waits for writes held in B, R and T behind a miss with no free walk entry");
+      set_traffic(0, 100, 100, 4, 12, 100);
+      region = {9'h0B7, 9'h012, 9'h023, 9'h000};
+      parked[0] = new_stream(1, 16'h0BC0, 1'b1, 20'h0_0BC0, 12'h0B7, 16'h0BC0);
+      parked[1] = new_stream(0, 16'h0BC1, 1'b0, 20'h0, 12'h0B7, 16'h0BC1);
+      parked[2] = new_stream(1, 16'h0BC2, 1'b1, 20'h0_0BC2, 12'h0B7, 16'h0BC2);
+      miss = new_stream(0, 16'h0BC3, 1'b1, 20'h0_0BC3, 12'h0B7, 16'h0BC3);
+      hit = new_stream(0, 16'h0BC4, 1'b0, 20'h0, 12'h0B7, 16'h0BC4);
+      behind = new_stream(0, 16'h0BC5, 1'b1, 20'h0_0BC5, 12'h0B7, 16'h0BC5);
+
+      // Cache the contexts, the upper table levels and the page that will move
+      void'(map_4k(12'h0B7, region | 36'h040));
+      void'(map_4k(12'h0B7, region | 36'h042));
+      void'(map_4k(12'h0B7, {9'h0B7, 9'h012, 9'h060, 9'h041}));
+      void'(send_stream(hit, va_of(region | 36'h040)));
+      void'(send_stream(behind, va_of(region | 36'h040)));
+      void'(send_stream(miss, va_of(region | 36'h042)));
+      for (int k = 0; k < 3; k++)
+        void'(send_stream(parked[k], va_of(region | 36'h042)));
+      drain(3000, "warm-up for the held pipeline");
+
+      // Park one stream with its page request unanswered
+      software_hold = 1;
+      count = request_log.size();
+      void'(send_stream(parked[2], va_of(region | 36'h1F2)));
+      wait_until_requests(count + 1, 2000, "first parked stream");
+
+      // Hold eleven walks for two streams, then park both on a fault behind them. Each walk reaches
+      // its leaf before the next miss, which would otherwise wait on it in its upper levels.
+      for (int k = 1; k <= 11; k++) begin
+        page = {9'h0B7, 9'h012, 9'(9'h030 + k), 9'h005};
+        leaves.push_back(map_4k(12'h0B7, page));
+        hold_word(leaves[k - 1]);
+        void'(send_stream(parked[k <= 6 ? 0 : 1], va_of(page)));
+        wait_reads(leaves[k - 1], 1, 1000, "held leaf read");
+      end
+      void'(send_stream(parked[0], va_of(region | 36'h1F0)));
+      void'(send_stream(parked[1], va_of(region | 36'h1F1)));
+      wait_until_requests(count + 3, 2000, "parked streams behind held walks");
+
+      // Answer all three, so that the first replays into a twelfth held walk
+      replay_leaf = word(parked[2], region | 36'h1F2, 1);
+      hold_word(replay_leaf);
+      software_hold = 0;
+      wait_reads(replay_leaf, 2, 2000, "held leaf read of a replay");
+      wait_clk(20);
+
+      // A miss that finds no free walk entry, with a hit and another write behind it
+      void'(send_stream(miss, va_of({9'h0B7, 9'h012, 9'h060, 9'h041})));
+      void'(send_stream(hit, va_of(region | 36'h040)));
+      void'(send_stream(behind, va_of(region | 36'h040)));
+      wait_clk(60);
+      if (!stream_inside(miss) || !stream_inside(hit) || !stream_inside(behind))
+        fail("a write left behind a miss although every walk entry was held");
+
+      // Move the hit's page and invalidate while the three writes are held
+      change_acquire();
+      remap(12'h0B7, region | 36'h040, 0);
+      inval_begin(INV_ALL, 12'h0);
+      change_lock = 0;
+      wait_clk(600);
+      reg_read(STATUS, data);
+      if (!data[2])
+        fail("invalidation completed while writes that were in B, R and T when its sweep ended were still held there");
+
+      // Let every walk end, so that the three writes leave before completion
+      foreach (leaves[k])
+        release_word(leaves[k]);
+      release_word(replay_leaf);
+      inval_bounded(1500, "writes held in the pipeline", in_time);
+      if (in_time && (stream_inside(miss) || stream_inside(hit) || stream_inside(behind)))
+        fail("a write held in B, R or T when the sweep ended is still inside after the invalidation");
+      drain(6000, "writes held in the pipeline");
     endtask
 
     // AXI error responses

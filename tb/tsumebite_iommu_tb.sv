@@ -221,6 +221,7 @@ module tsumebite_iommu_tb;
   bit [127:0]   request_log [$];
   longint       request_time [$];
   bit [63:0]    response_log [$];
+  longint       context_data_count;
   int           page_action [bit [47:0]];
   int           default_action;
   int           response_delay_min;
@@ -405,6 +406,8 @@ module tsumebite_iommu_tb;
     if (rvalid_q && axi_rready) begin
       r_current.sent++;
       if (r_current.sent == r_current.beats) begin
+        if (r_current.beats == 2)
+          context_data_count++;
         model.axi_done(r_current.id, r_current.data[0], r_current.resp[0] != 0 || (r_current.beats == 2 && r_current.resp[1] != 0));
         void'(axi_pending[r_current.id].pop_front());
         axi_outstanding--;
