@@ -91,3 +91,9 @@ Pin access took 6 minutes. The detailed router's passes on 10 threads:
    * - second
      - 70
      - 24,294
+
+The passes are far slower than the design's size suggests. A count of the grid's vias in the grid
+stage's database gives one suspect: 26,204 stacks from the M2 rails up to the M5 straps, each with a V2
+bar of six cuts and an M3 landing 0.198 um wide, and a V3 bar of four cuts with an M4 landing 0.196 um
+wide. Under each 0.216 um M5 strap, every 4.32 um in pairs, they take about six M3 tracks in every row.
+The router's violations by type have not been read, so this is not yet confirmed.
