@@ -118,3 +118,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 24,294 after the second pass
      - 100,407 cells
      - `010 <010_second_pass.rst>`_
+   * - 011
+     - 2093994
+     - testbench, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `011 <011_mutants_after_timing.rst>`_

@@ -30,7 +30,7 @@ table in [runs/index.rst](runs/index.rst) gives the commit of each run.
 | hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 009, commit b31033d |
 | testbench runs passing | 12 of 12 | 12 of 12 | run 009, commit b31033d |
 | line and branch coverage | 90% each | 99.66% of lines, 99.04% of branches | run 009, commit b31033d |
-| mutants caught | 85% all, 70% control | 80% (24 of 30) on the RTL with the timing fixes; 86.7% (26 of 30), 95% (19 of 20) before them | CI check of commit a4b748f; run 008, commit 4653020 |
+| mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | run 011, commit 2093994 |
 | synthesized cells | about 50,000 placed | 81,560 at `WALKS` = 12 | run 009 |
 | placed cells before the tree (tap, fill and decap aside) | nearest 50,000 | 89,499 | run 009 |
 | `WALKS` | 12 to 24 | 12 | run 001 |
@@ -83,10 +83,8 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 - Size: 81,560 synthesized and about 100,000 cells after the tree at the smallest `WALKS`, against the
   50,000 target. The pending buffer, context cache and walk table hold most of the flops.
 - Clock tree: insertion delay and skew are well over the specification's targets.
-- Mutants: the timing fixes moved the draw, and 24 of 30 are caught (80% against 85%). Two survivors are
-  observable and need cases: the pipeline's share of the invalidation drain set stuck at 0, and a
-  context-cache entry whose clock gate has its clock inverted. The other four change nothing that the
-  specification states (signoff/pending).
+- Mutants: 26 of 30 are caught, exactly at the bar. The four survivors change nothing that the
+  specification states (run 011).
 - The RTL is not frozen: the timing fixes have not been through a tree, routing or gate-level run.
 - The items listed in [signoff/pending](signoff/pending).
 
