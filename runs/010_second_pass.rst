@@ -77,7 +77,8 @@ Global routing ended with no overflow, 1,291,271 um of wire.
    M6              723814        295688           40.85%             0 /  0 /  0
    M7              721572         27097            3.76%             0 /  0 /  0
 
-Pin access took 6 minutes. The detailed router's passes on 10 threads:
+Pin access took 6 minutes. The detailed router's passes on 10 threads (minutes rounded up from the router's
+last progress line of each pass):
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +90,28 @@ Pin access took 6 minutes. The detailed router's passes on 10 threads:
      - 55
      - 85,749
    * - second
-     - 70
+     - 75
      - 24,294
+   * - third
+     - 70
+     - 20,949
+   * - fourth
+     - 45
+     - 3,021
+   * - fifth
+     - 25
+     - 1,053
+   * - sixth
+     - 12
+     - 580
+   * - seventh
+     - 12
+     - 425
+
+The passes from the fifth on shared the machine with a CI run, at a lower priority. The router was
+still in its eighth pass, at about 400 violations, when this record was written; with its limit of 20
+passes it could not end within the session, so no routed database was written, and the ECO, fill, GDS,
+hand-off views and the whole sign-off run are still to be made.
 
 The passes are far slower than the design's size suggests. A count of the grid's vias in the grid
 stage's database gives one suspect: 26,204 stacks from the M2 rails up to the M5 straps, each with a V2

@@ -110,12 +110,12 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - `009 <009_rtl_timing.rst>`_
    * - 010
      - d7e317a
-     - detailed route, in progress
+     - detailed route, not ended
      - -602 after the tree
      - -1,090
      - 4.1 ps at SS, 0.9 ps at FF (estimate)
      - 0 (global route)
-     - 24,294 after the second pass
+     - 425 after the seventh pass
      - 100,407 cells
      - `010 <010_second_pass.rst>`_
    * - 011

@@ -20,8 +20,8 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 The design is **not signed off**. The RTL now places within the clock's aim at the slow corner (run 009,
 commit b31033d), but no layout has been made from that RTL yet. The second full pass (run 010) was
 built from commit d7e317a, whose RTL is the one before the timing fixes, with setup repair left out.
-It reached detailed routing, which was still running when these figures were written, so there is no
-routed database, GDS or whole sign-off run yet. Each figure names the run that gave it, and the runs
+It reached detailed routing, which had not ended (about 400 violations left in its eighth pass) when
+these figures were written, so there is no routed database, GDS or whole sign-off run yet. Each figure names the run that gave it, and the runs
 table in [runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | target | limit | measured | run |
@@ -43,7 +43,7 @@ table in [runs/index.rst](runs/index.rst) gives the commit of each run.
 | `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 519 ps, 156 ps | run 010 |
 | `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 228 ps, 27 ps | run 010 |
 | global route overflow | 0 | 0 | run 010 |
-| router DRC | 0 | 24,294 after the second of the router's passes, still routing | run 010 |
+| router DRC | 0 | 425 after the seventh of the router's passes, still routing at the end of the session | run 010 |
 | sign-off gatesim, equiv, crossings, size on the repaired database | pass | pass | run 010 |
 | sign-off rtl on the repaired database | pass | fails (14,550 of 19,423 registers not proved, cause not found) | run 010 |
 | GDS layer check, static IR drop, whole sign-off run | clean, 3% | not run (no routed database) | |
@@ -74,8 +74,9 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 
 - Layout of the current RTL: the timing fixes of run 009 have been taken only to placement. The next
   pass builds them through the tree, routing and the whole sign-off run, with setup repair.
-- Routing time: the detailed router took 55 minutes for its first pass and 70 for its second on 10
-  threads (run 010), far slower than the design's size suggests. The M2 to M5 via stacks under the
+- Routing: the detailed router took about 55 minutes for its first pass and 75 for its second on 10
+  threads, and was at about 400 violations in its eighth pass after five hours (run 010), far slower than
+  the design's size suggests. The M2 to M5 via stacks under the
   0.216 um M5 straps every 4.32 um are the first suspect; the router's violation report by type has not
   been read yet.
 - Sign-off `rtl` fails on the repaired database of run 010, with unpacked-array registers left unpaired;
