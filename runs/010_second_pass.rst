@@ -107,9 +107,12 @@ last progress line of each pass):
    * - seventh
      - 12
      - 425
+   * - eighth to eleventh
+     - 12 to 17 each
+     - 388, 331, 266, 122
 
 The passes from the fifth on shared the machine with a CI run, at a lower priority. The router was
-still in its eighth pass, at about 400 violations, when this record was written; with its limit of 20
+in its twelfth pass, at 122 violations, when this record was written; with its limit of 20
 passes it could not end within the session, so no routed database was written, and the ECO, fill, GDS,
 hand-off views and the whole sign-off run are still to be made.
 

@@ -128,3 +128,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      -
      -
      - `011 <011_mutants_after_timing.rst>`_
+   * - 012
+     - a4b748f
+     - setup repair after the tree, stopped
+     - -349.9 after the tree, -193.9 in repair
+     - -80.1, -60.4 in repair
+     - -121.8 before hold repair
+     - not routed
+     - not routed
+     - see record
+     - `012 <012_tree_after_timing.rst>`_

@@ -20,8 +20,8 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 The design is **not signed off**. The RTL now places within the clock's aim at the slow corner (run 009,
 commit b31033d), but no layout has been made from that RTL yet. The second full pass (run 010) was
 built from commit d7e317a, whose RTL is the one before the timing fixes, with setup repair left out.
-It reached detailed routing, which had not ended (about 400 violations left in its eighth pass) when
-these figures were written, so there is no routed database, GDS or whole sign-off run yet. Each figure names the run that gave it, and the runs
+It reached detailed routing, which had not ended (122 violations after its eleventh pass) when these
+figures were written, so there is no routed database, GDS or whole sign-off run yet. Each figure names the run that gave it, and the runs
 table in [runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | target | limit | measured | run |
@@ -36,14 +36,14 @@ table in [runs/index.rst](runs/index.rst) gives the commit of each run.
 | `WALKS` | 12 to 24 | 12 | run 001 |
 | placed setup slack at SS on `clk` (no tree) | no worse than -50 ps | -41.9 ps (TNS -1.7 ns, 98 endpoints) | run 009, commit b31033d |
 | cells after the tree and hold repair | | 100,407 | run 010, commit d7e317a |
-| setup slack at SS after the tree, no setup repair | 0 | -602 ps | run 010, commit d7e317a |
+| setup slack at SS after the tree, no setup repair | 0 | -602 ps (RTL before the timing fixes); -350 ps, and -194 ps after setup repair stopped (RTL with them) | run 010, commit d7e317a; run 012 |
 | hold slack after repair (estimate) | 0 | 4.1 ps at SS, 0.9 ps at FF | run 010, commit d7e317a |
 | SLVT share | at most 25% | 2 of 100,407 cells | run 010 |
 | outline | 3:2 at 56% | die 251.10 x 167.40 um, core 247.86 x 165.24 um; 56.2% at the start and 59% placed (run 010); 57.45% at the start with the timing fixes, over the 57% bound | run 010; CI check of commit a4b748f |
 | `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 519 ps, 156 ps | run 010 |
 | `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 228 ps, 27 ps | run 010 |
 | global route overflow | 0 | 0 | run 010 |
-| router DRC | 0 | 425 after the seventh of the router's passes, still routing at the end of the session | run 010 |
+| router DRC | 0 | 122 after the eleventh of the router's passes, still routing at the end of the session | run 010 |
 | sign-off gatesim, equiv, crossings, size on the repaired database | pass | pass | run 010 |
 | sign-off rtl on the repaired database | pass | fails (14,550 of 19,423 registers not proved, cause not found) | run 010 |
 | GDS layer check, static IR drop, whole sign-off run | clean, 3% | not run (no routed database) | |
@@ -72,11 +72,13 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 
 ### Open
 
-- Layout of the current RTL: the timing fixes of run 009 have been taken only to placement. The next
-  pass builds them through the tree, routing and the whole sign-off run, with setup repair.
+- Timing after the tree: the RTL of run 009 misses by 350 ps once the clocks are propagated, and setup
+  repair stops at -194 ps on the enable of stage B's clock gate, which is checked against the gate's
+  early clock (run 012). Stage B's enable must come a cycle earlier, or the gate give way to a load
+  enable, and the insertion delay must come down before that RTL is routed.
 - Routing: the detailed router took about 55 minutes for its first pass and 75 for its second on 10
-  threads, and was at about 400 violations in its eighth pass after five hours (run 010), far slower than
-  the design's size suggests. The M2 to M5 via stacks under the
+  threads, and was at 122 violations after its eleventh pass, after six hours (run 010), far slower than the
+  design's size suggests. The M2 to M5 via stacks under the
   0.216 um M5 straps every 4.32 um are the first suspect; the router's violation report by type has not
   been read yet.
 - Sign-off `rtl` fails on the repaired database of run 010, with unpacked-array registers left unpaired;
