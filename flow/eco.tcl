@@ -127,26 +127,48 @@ set_global_routing_layer_adjustment M5-M7 0.1
 
 # Repair slew and load, then setup unless the run skips setup repair, then hold at both corners. Setup
 # repair may swap critical cells to SLVT within the budget. The parasitics are extracted here, so a 5 ps
-# margin over the constraints' hold uncertainty is enough.
+# margin over the constraints' hold uncertainty is enough. Setup repair is bounded as in the repair stage, to
+# 5% of the violating endpoints and three passes each, because its main loop ignores -max_iterations: with
+# 30% of 4,050 endpoints it had not ended after 25 minutes on a part-routed database.
 global_route -start_incremental
 repair_design
 if {$setup_repair} {
     unset_dont_use $slvt_cells
     set_dont_use $::env(DONT_USE)
-    repair_timing -setup -setup_margin 0 -repair_tns 30 -max_iterations 200 -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
     set_dont_use $slvt_cells
 }
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 set hold_options [expr {$setup_repair ? {} : {-allow_setup_violations}}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2 {*}$hold_options -verbose
+# Hold repair may add up to 6% of the cells as buffers, as in the repair stage. Reaching that cap is an
+# error of the resizer (RSZ-0060) that would end the stage without a database: it is caught, written to
+# the stage's report, and the misses left are measured below and by sign-off.
+set hold_capped [catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 6 {*}$hold_options -verbose} hold_error]
 set_dont_use $delay_cells
+if {$hold_capped && ![string match {*RSZ-0060*} $hold_error]} {
+    error $hold_error
+}
+if {$hold_capped} {
+    puts "eco: hold repair stopped: $hold_error"
+    puts $channel "hold repair stopped: $hold_error"
+}
 
-# Legalize only the new and resized cells
+# Legalize only the new and resized cells. A swap between threshold flavours keeps the cell's size and
+# pins (the kit's L and SL views differ only in the implant layer), so such a cell keeps its place and
+# its wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {}
+}
 set changed {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $instances $name] && [lindex [dict get $instances $name] 0] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $instances $name] && [footprint [lindex [dict get $instances $name] 0]] eq [footprint $master]} {
+        if {[lindex [dict get $instances $name] 0] ne $master} {
+            incr vt_swaps
+        }
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
@@ -154,7 +176,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: [llength $changed] new or resized cells, $vt_swaps threshold swaps in place"
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -187,7 +209,7 @@ foreach net [dict keys $touched] {
     }
 }
 puts "eco: rerouting [dict size $touched] nets"
-puts $channel "changed cells [llength $changed], rerouted nets [dict size $touched]"
+puts $channel "changed cells [llength $changed], threshold swaps in place $vt_swaps, rerouted nets [dict size $touched]"
 
 # Route the touched nets again. The incremental global route reports congestion left over from the
 # routed design around the edits, which detailed route then clears, so it is let through.
