@@ -297,7 +297,7 @@ endef
 
 FLOORPLAN_FAULT := build/floorplan-fault
 FLOORPLAN_FAULTS := macro_r180:orientation pin_east:pin_edges die_wide:outline core_grown:utilization \
-    m1_wire:routing_layers slvt_swap:slvt_share
+    m1_wire:routing_layers hard_blockage:keep_outs slvt_swap:slvt_share
 check-floorplan-fault: $(CI_ODB)
 	@mkdir -p $(FLOORPLAN_FAULT)
 	$(call floorplan_faults,$(CI_ODB),$(FLOORPLAN_FAULT),CI_ODB=$(CI_ODB) FLOORPLAN_FAULT=$(FLOORPLAN_FAULT),scripts/floorplan_fault_inputs.tcl,$(FLOORPLAN_FAULTS))

@@ -142,9 +142,13 @@ if {[dict size $iotlb] != 4 || [dict size $walk_cache] != 2 || [llength $descrip
     error "floorplan: expected 4 IOTLB banks, 2 walk cache ways and 1 descriptor store"
 }
 
-# Place the IOTLB groups two by two from the south-east corner, way 0 in MY and way 1 in R0
+# Place the IOTLB groups two by two from the south-east corner, way 0 in MY and way 1 in R0. Stacked macros
+# keep a gap of one 2.16 um grid step: abutted, the router left an M4 spacing marker at every seam, where the
+# upper macro's lowest pin meets the lower macro's edge, and its passes never cleared them. The gaps take no
+# cells.
 set ram_width 16.72
 set ram_height 21.6
+set stack_gap 2.16
 set channel 10.0
 set banks [lsort -integer [dict keys $iotlb]]
 set east $core_x1
@@ -155,16 +159,23 @@ for {set column 1} {$column >= 0} {incr column -1} {
     set channel_x0 [expr {$way0_x + $ram_width}]
     for {set row 0} {$row < 2} {incr row} {
         set bank [lindex $banks [expr {2 * $row + $column}]]
-        set data_y [snap_y [expr {$core_y0 + 2 * $row * $ram_height}]]
-        set tag_y [expr {$data_y + $ram_height}]
+        set data_y [snap_y [expr {$core_y0 + 2 * $row * ($ram_height + $stack_gap)}]]
+        set tag_y [expr {$data_y + $ram_height + $stack_gap}]
         place [dict get $iotlb $bank 0 data] $way0_x $data_y MY
         place [dict get $iotlb $bank 0 tag] $way0_x $tag_y MY
         place [dict get $iotlb $bank 1 data] $way1_x $data_y R0
         place [dict get $iotlb $bank 1 tag] $way1_x $tag_y R0
+        foreach x [list $way0_x $way1_x] {
+            foreach y [list [expr {$data_y + $ram_height}] [expr {$tag_y + $ram_height}]] {
+                if {$y + $stack_gap <= $core_y0 + 4 * $ram_height + 3 * $stack_gap + 1e-6} {
+                    create_blockage -region [list $x $y [expr {$x + $ram_width}] [expr {$y + $stack_gap}]]
+                }
+            }
+        }
     }
 }
 set iotlb_west $east
-set iotlb_top [expr {$core_y0 + 4 * $ram_height}]
+set iotlb_top [expr {$core_y0 + 4 * $ram_height + 3 * $stack_gap}]
 
 # Place the walk cache pairs in the north-east corner, data in MY facing tag in R0
 set tag_width 8.93

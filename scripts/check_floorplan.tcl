@@ -200,7 +200,7 @@ if {$known} {
     if {[$core xMax] - $ix1 >= $site || $iy0 != [$core yMin]} {
         lappend arrangement_faults "IOTLB block not flush with the east and south core edges"
     }
-    if {abs([um [expr {$ix1 - $ix0}]] - 86.88) > 0.2 || abs([um [expr {$iy1 - $iy0}]] - 86.4) > 0.01} {
+    if {abs([um [expr {$ix1 - $ix0}]] - 86.88) > 0.2 || abs([um [expr {$iy1 - $iy0}]] - 92.88) > 0.01} {
         lappend arrangement_faults "IOTLB block [format %.2f [um [expr {$ix1 - $ix0}]]] by [format %.2f [um [expr {$iy1 - $iy0}]]] um, not two by two groups"
     }
     set wc_box {}
@@ -293,14 +293,32 @@ if {$known} {
     }
 }
 # A soft blockage may stand in the gap between the IOTLB block and the walk cache, or on a seam where two
-# macros stand back to back, never over a pin channel
+# macros stand back to back, never over a pin channel. A hard blockage may stand only in the gap between two
+# stacked macros of one column, within their width.
 set blockage_faults {}
 set soft 0
+set hard 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     set place "([format %.2f [um [$box xMin]]], [format %.2f [um [$box yMin]]])"
     if {![$blockage isSoft]} {
-        lappend blockage_faults "a hard blockage at $place"
+        set in_stack_gap 0
+        foreach lower $macros {
+            foreach upper $macros {
+                set a [$lower getBBox]
+                set b [$upper getBBox]
+                if {$lower ne $upper && [$a xMin] == [$b xMin] && [$a xMax] == [$b xMax] && [$b yMin] > [$a yMax]
+                        && [$box xMin] >= [$a xMin] && [$box xMax] <= [$a xMax]
+                        && [$box yMin] >= [$a yMax] && [$box yMax] <= [$b yMin]} {
+                    set in_stack_gap 1
+                }
+            }
+        }
+        if {$in_stack_gap} {
+            incr hard
+        } else {
+            lappend blockage_faults "a hard blockage at $place"
+        }
         continue
     }
     incr soft
@@ -344,7 +362,7 @@ foreach channel $channels {
     }
 }
 result keep_outs [expr {!$intruders && ![llength $blockage_faults] && ![llength $closed] && [llength $channels] == 10}] \
-    "$intruders cells in macro halos, $soft soft blockages [expr {[llength $blockage_faults] ? "([join $blockage_faults {, }])" : "off the channels"}],\
+    "$intruders cells in macro halos, $soft soft and $hard hard blockages [expr {[llength $blockage_faults] ? "([join $blockage_faults {, }])" : "off the channels"}],\
  [llength $channels] pin channels, [llength $closed] without rows"
 
 # Check the routing layers: nothing above M7 in the technology or the design, signals from M2 up

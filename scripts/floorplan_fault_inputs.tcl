@@ -106,6 +106,15 @@ write_db $faults/m1_wire.odb
 puts "floorplan_fault_inputs: wrote m1_wire.odb with 20 um of [$net getName] on M1"
 odb::dbWire_destroy $wire
 
+# Put a hard placement blockage in the middle of the core, where no two macros stack, and take it out again
+set core [$block getCoreArea]
+set cx [expr {([$core xMin] + [$core xMax]) / 2}]
+set cy [expr {([$core yMin] + [$core yMax]) / 2}]
+set blockage [odb::dbBlockage_create $block $cx $cy [expr {$cx + 5 * $micron}] [expr {$cy + 5 * $micron}]]
+write_db $faults/hard_blockage.odb
+puts "floorplan_fault_inputs: wrote hard_blockage.odb with a 5 um hard blockage at the core's centre"
+odb::dbBlockage_destroy $blockage
+
 # Swap cells to their SLVT twins until 30% of the counted cells are SLVT
 set db [ord::get_db]
 set counted {}
