@@ -112,8 +112,11 @@ foreach inst [$block getInsts] {
         lappend macro_masters [[$inst getMaster] getName]
     }
 }
+# The macro grids reach 1.08 um above and below each macro, so that they meet in the 2.16 um gap between
+# stacked IOTLB macros: without that, the core grid's M5 pieces in the gap left a channel that pdngen could
+# not repair (PDN-0179).
 define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -orient {R0 MY} \
-    -halo {0.0 0.0 0.0 0.0} -voltage_domains CORE
+    -halo {0.0 1.08 0.0 1.08} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.216 -pitch 1.08 -offset 0.54 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5} -fixed_vias macro_pin_via
 add_pdn_connect -grid macros -layers {M5 M6}
