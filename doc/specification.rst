@@ -777,7 +777,8 @@ Macro placement
 
 Data flows from the root ports on the south edge to the fabric and AXI4 on the north edge, and the
 macros stand along the east side so that the centre is left to the logic. Coordinates are in um from
-the lower-left corner of the core and are snapped to the placement grid by the floorplan script.
+the lower-left corner of the die (the core starts at 1.62, 1.08) and are snapped to the placement grid by
+the floorplan script; macro y lies on the 2.16 um grid where rows and M4 tracks meet.
 
 .. list-table::
    :header-rows: 1
@@ -789,18 +790,20 @@ the lower-left corner of the core and are snapped to the placement grid by the f
    * - IOTLB
      - four bank groups in a 2 by 2 block. In each group way 0 (MY) and way 1 (R0) face a 10 um channel
        that holds the bank's compare logic, with the tag macro above the data macro in each column.
-       A group is 16.72 + 10 + 16.72 = 43.44 um wide and 2 x 21.60 = 43.20 um tall.
-     - 86.88 by 86.40, flush with the east and south core edges, x 128.58 to 215.46, y 0 to 86.40
+       Stacked macros keep a 2.16 um gap under a hard placement blockage, which the supply grid's
+       macro grids span: abutted, each seam left the router an M4 spacing marker at the upper macro's
+       lowest pin that its passes never cleared. A group is 16.72 + 10 + 16.72 = 43.44 um wide and
+       2 x 21.60 + 2.16 = 45.36 um tall.
+     - 86.92 by 92.88, flush with the east and south core edges, x 166.59 to 253.51, y 1.08 to 93.96
    * - walk cache
      - two pairs, each a data macro (MY) and a tag macro (R0) facing an 8 um channel. A pair is
        16.72 + 8 + 8.93 = 33.65 um wide.
-     - 67.30 by 42.00, flush with the north and east core edges, x 148.16 to 215.46, y 101.64 to 143.64
+     - 67.36 by 42.00, flush with the east core edge, x 186.14 to 253.50, y 126.36 to 168.36
    * - descriptor store
      - one macro in R0, its pins facing west to the fault and page-request logic
-     - x 25.00 to 41.72, centred in height (about y 30 to 114)
+     - x 26.57 to 43.29, y 42.12 to 126.12, about centred in height
 
-The IOTLB block, the 15.24 um gap and the walk cache fill the core height exactly (86.40 + 15.24 +
-42.00 = 143.64). The walker sits west of the walk cache near the AXI4 pins. The context cache,
+The IOTLB block, a 32.40 um gap and the walk cache fill the east side from y 1.08 to 168.36. The walker sits west of the walk cache near the AXI4 pins. The context cache,
 crossbar, translate pipes, pending buffer and walk table fill the centre from south to north.
 
 The channels between facing pins stay open for the bank and walk cache logic and the macro-input hold

@@ -188,3 +188,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - see record
      - 24,375 um2 placed, 100,890 cells after repair
      - `017 <017_frozen_rtl_route.rst>`_
+   * - 018
+     - 95777bf (database of run 017, RTL of 06f26b0)
+     - detailed routing, twelve passes, stalled and stopped; ECO tried on a part-routed database
+     - -400.9 part-routed (see record)
+     - -407.5 part-routed
+     - -90.7 at FF part-routed
+     - 0
+     - 47 after twelve passes
+     - 100,890 cells
+     - `018 <018_router_stall.rst>`_

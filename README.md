@@ -28,8 +28,12 @@ The design is **not signed off**. Two databases matter now:
   and its figures are in [runs/signoff.csv](runs/signoff.csv).
 - **Run 017** takes the frozen RTL (commit 06f26b0) on the locked 622-row outline, with the synthesis,
   grid, placement and repair changes of commits c0793d6 to 65ad9ff, through global routing with no
-  overflow. Its detailed routing had not ended when this README was written, so it has no extracted
-  timing and no sign-off run yet. Run 016 records the findings on the way.
+  overflow. **Run 018** routed that database in detail: 82,257 violations after the first pass, 47
+  after twelve passes in 5 h 7 min on 13 threads, where the router stalled and was stopped, so there
+  is still no routed database, ECO or sign-off run of the frozen RTL. Twelve of the last markers sit
+  at the seams of the abutted IOTLB macros, which the router cannot clear; commits 7af51a0 and
+  7299cc0 open a 2.16 um gap between stacked macros, and run 019 takes the frozen RTL through the
+  flow again on that floorplan.
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run.
@@ -54,7 +58,7 @@ commit of each run.
 | sign-off rtl | pass | 6 of 6 items pass on the synthesized netlist of commit a98a1b7 (`--only rtl`, run 016); on run 017's repaired database every register pairs and only the three scan-order faults differ | runs 016, 017 |
 | sign-off structure, equiv, rtl, gatesim on the repaired database | pass | structure 7 of 7, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 on run 017's `6_cts.odb` rebuilt with commit 886364a | run 017 |
 | setup and hold after routing, sign-off slack | 0 | setup -422.6 ps at SS, hold -38.1 ps at FF | run 013 |
-| router DRC | 0 | 344 after eight passes (4 h 27 min on 12 threads) | run 013 |
+| router DRC | 0 | 344 after eight passes (4 h 27 min on 12 threads); 47 after twelve passes of the frozen RTL, stalled (5 h 7 min on 13 threads) | runs 013, 018 |
 | static IR drop (sign-off) | 3% | 5.05% on VDD, 3.58% on VSS | run 013 |
 | sign-off routing, lvs, drc | clean | 60 shorts and 23 rules; lvs 40 shorts; drc 6 markers in 89 of 442 windows | run 013 |
 | sign-off electrical and clocks | clean | slew at 1,358 pins at SS, load at 4 pins; clock slew 179 ps at 192 pins at TT | run 013 |
@@ -95,12 +99,17 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
 
 ### Open
 
-- Detailed routing: the router's first pass on run 017 took 55 minutes on 12 threads and left 98,994
-  violations (91,013 in run 013), most of them M2 end-of-line keep-out, so the site kept beside every
-  cell did not cure them. Larger global-route reserves on M2 to M4 (now the flow's) cut the first pass
-  to 82,257 violations in 42 minutes and the second to 19,383 (1 h 52 min for both; run 013 had 27,633
-  after two), which is not yet enough for a route within a session. The ECO, the
-  final stream and sign-off of the frozen RTL wait on it.
+- Detailed routing: with the global-route reserves of commit f527be1 the router took run 017's
+  database from 82,257 violations after its first pass to 47 after twelve (run 018, 5 h 7 min on 13
+  threads), and then stalled with passes of about 25 minutes. Twelve of the 47 are M4 spacing markers
+  at the seams of the abutted IOTLB macros, where the upper macro's lowest pin meets the lower macro,
+  and about 25 stand in one spot of the pending buffer among the leaf nets of its gated header clocks.
+  The IOTLB macros now stand 2.16 um apart (commits 7af51a0, 7299cc0); the pending buffer's spot is
+  not yet read. The ECO, the final stream and sign-off of the frozen RTL wait on a routed database.
+- ECO: tried on a part-routed database (run 018's record), it found two faults that commit 95777bf
+  fixes: unbounded setup repair and a stop at hold repair's buffer cap. Routed timing there read
+  -400.9 ps setup and -90.7 ps hold, partly from detours of the unfinished route and partly because
+  routed clock wires are slower than the tree stage's M5 estimate (106 ps on one gated branch).
 - Scan ordering: on run 017 it left three scan-out port nets with logic on a second, same-named net,
   which broke sign-off's structure, equiv, rtl and gatesim on the repaired database. The fix (commit
   886364a) passes structure, equiv, rtl and gatesim on the rebuilt, repaired database.
