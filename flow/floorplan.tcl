@@ -214,6 +214,23 @@ tapcell -distance $tap_distance \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
 
+# The tap stage cuts the rows around the hard blockages in the gaps between stacked macros but still puts
+# taps there, outside any row: take them out
+set gap_taps 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set gap [$blockage getBBox]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+        set box [$inst getBBox]
+        if {[$box xMax] > [$gap xMin] && [$box xMin] < [$gap xMax] && [$box yMax] > [$gap yMin] && [$box yMin] < [$gap yMax]} {
+            odb::dbInst_destroy $inst
+            incr gap_taps
+        }
+    }
+}
+puts "floorplan: $gap_taps taps taken out of the gaps between stacked macros"
+
 # Pins of one interface spread evenly over a stretch of an edge, on every n-th track at least
 proc place_edge_pins {ports edge layer from to} {
     set names {}
