@@ -206,30 +206,15 @@ set mouth_x1 $channel_x0
 create_blockage -region [list $mouth_x0 $iotlb_top $mouth_x1 $wc_y] -soft
 puts [format "floorplan: soft blockage at the gap mouth (%.2f, %.2f) to (%.2f, %.2f)" $mouth_x0 $iotlb_top $mouth_x1 $wc_y]
 
-# Cut rows around the macros and insert taps and end caps
+# Cut rows around the macros and insert taps and end caps. The halo above and below a macro is half the gap
+# between stacked macros, so that no row runs through a gap. With 0.54 um four rows ran through each gap
+# under its blockage, and taking their taps out of the gap left cells beside it over 30 um from a tap.
 set halo_x 1.08
-set halo_y 0.54
+set halo_y 1.08
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo_x -halo_width_y $halo_y
-
-# The tap stage cuts the rows around the hard blockages in the gaps between stacked macros but still puts
-# taps there, outside any row: take them out
-set gap_taps 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set gap [$blockage getBBox]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
-        set box [$inst getBBox]
-        if {[$box xMax] > [$gap xMin] && [$box xMin] < [$gap xMax] && [$box yMax] > [$gap yMin] && [$box yMin] < [$gap yMax]} {
-            odb::dbInst_destroy $inst
-            incr gap_taps
-        }
-    }
-}
-puts "floorplan: $gap_taps taps taken out of the gaps between stacked macros"
 
 # Pins of one interface spread evenly over a stretch of an edge, on every n-th track at least
 proc place_edge_pins {ports edge layer from to} {

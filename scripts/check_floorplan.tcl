@@ -264,7 +264,7 @@ result macro_grid [expr {![llength $grid_faults] && [llength $macros]}] \
 
 # Check the keep-outs: no cell in a macro's halo, soft blockages only off the pin channels, rows in every channel
 set halo_x [expr {round(1.08 * $micron)}]
-set halo_y [expr {round(0.54 * $micron)}]
+set halo_y [expr {round(1.08 * $micron)}]
 set intruders 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
