@@ -1,0 +1,72 @@
+Run 019: the frozen RTL on the floorplan with gaps between stacked IOTLB macros
+================================================================================
+
+The frozen RTL (commit 06f26b0) with the synthesis of run 017 (its netlist, 82,787 cells, taken as built
+since its stamp is unchanged), on the floorplan of commits 7af51a0, 7299cc0 and 838011a: the IOTLB macros
+of each column stand 2.16 um apart under hard placement blockages, the rows stop 1.08 um from every
+macro, and the grid's macro grids reach across the gaps. ``make global_route THREADS=9`` in a checkout
+of commit 838011a.
+
+Floorplan and grid
+------------------
+
+The first try of the grid stopped on the gap of the second bank row, under the M6 group of the pad row
+at 70 um:
+
+.. code-block:: text
+
+   [WARNING PDN-0178] Remaining channel (162.8640, 70.2720) - (184.6800, 72.2880) on M5 for nets: VDD
+   [ERROR PDN-0179] Unable to repair all channels.
+
+With the macro grids reaching 1.08 um above and below each macro (commit 7299cc0) the grid builds and
+keeps its figures:
+
+.. code-block:: text
+
+   pdn: all 240 VDD feed points lie on M7 straps of VDD
+   pdn: all 240 VSS feed points lie on M7 straps of VSS
+   pdn: the grid takes 627 of 2624 M6 tracks in the core (23.9%)
+   pdn: the grid takes 959 of 3936 M7 tracks in the core (24.4%)
+
+With the kit's row halo of 0.54 um, four rows ran through each gap under its blockage, and the tap
+stage put 48 taps there, which detailed placement's check refused (DPL-0004, DPL-0033). Taking those
+taps out (commit 7861b0f) placed the design, but sign-off's early placement check in CI then found 154
+cells beside the gaps over 30 um from a tap (``_082204_`` at (189.83, 23.49) and others). The rows now
+stop 1.08 um above and below each macro, half the gap (commit 838011a): no row runs through a gap, the
+channel rows between the macro columns run on, and no tap is taken out.
+
+Placement
+---------
+
+.. code-block:: text
+
+   place: repair_design took 84 s
+   worst slack max -70.27
+   Design area 24376 um^2 58% utilization.
+
+The floorplan check on the placed database (``scripts/check_floorplan.tcl``):
+
+.. code-block:: text
+
+   check_floorplan: PASS utilization            55.81% at the start (cells 14106, taps 169, macros 9338 um2), target 56 +- 1
+   check_floorplan: PASS arrangement            IOTLB 2 x 2 in the south-east, walk cache pairs in the north-east, descriptor store 24.95 um in
+   check_floorplan: PASS keep_outs              0 cells in macro halos, 1 soft and 12 hard blockages off the channels, 10 pin channels, 0 without rows
+   check_floorplan: FAIL placed_cells           91020 placed before the tree; no clock tree and no trial count (build/impl/reports/trial_cells.txt)
+
+Every other item passes; the placed-cell item needs the tree, as on every placed database. The placed
+slack with ideal clocks is -70.3 ps, against -73.9 ps in run 017 (-68.8 ps on the placement of commit
+7861b0f, whose gaps still held rows).
+
+Static drop before routing
+--------------------------
+
+``make -o build/impl/5_place.odb grid-drop`` (the project's estimate from the 240 feed points of each net,
+default activity) on this placement:
+
+.. code-block:: text
+
+   grid_drop: VDD worst static drop 1.85% (13.0 mV) at gen_bank\[3\].u_bank.gen_way\[1\].u_tag.u_macro at (245.1500, 83.1600)
+   grid_drop: VSS worst static drop 1.68% (11.8 mV) at gen_bank\[1\].u_bank.gen_way\[1\].u_tag.u_macro at (245.1500, 35.2560)
+
+Both are within the 3% limit, against 2.20% and 1.81% on run 016's placement. Sign-off has not read
+this grid.

@@ -31,9 +31,10 @@ The design is **not signed off**. Two databases matter now:
   overflow. **Run 018** routed that database in detail: 82,257 violations after the first pass, 47
   after twelve passes in 5 h 7 min on 13 threads, where the router stalled and was stopped, so there
   is still no routed database, ECO or sign-off run of the frozen RTL. Twelve of the last markers sit
-  at the seams of the abutted IOTLB macros, which the router cannot clear; commits 7af51a0 and
-  7299cc0 open a 2.16 um gap between stacked macros, and run 019 takes the frozen RTL through the
-  flow again on that floorplan.
+  at the seams of the abutted IOTLB macros, which the router cannot clear; commits 7af51a0, 7299cc0
+  and 838011a open a 2.16 um gap between stacked macros. **Run 019** takes the frozen RTL through
+  the flow again on that floorplan (placed slack with ideal clocks -70.3 ps; see its record for how
+  far it reached).
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run.
@@ -54,7 +55,7 @@ commit of each run.
 | `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 513.7 ps, 189.1 ps after repair; 123.8 ps of skew on run 016's placement | runs 016, 017 |
 | `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 211.2 ps, 53.7 ps | run 017 |
 | global route overflow | 0 | 0 (M2 56.8%, M3 54.6%, M4 50.9%, M7 4.6% used); 0 with the larger reserves (M2 61.6%, M7 9.8% of smaller capacities) | run 017 |
-| static IR drop, the project's estimate before routing (default activity) | 3% | 2.20% on VDD, 1.81% on VSS, east IOTLB column | run 016 placement |
+| static IR drop, the project's estimate before routing (default activity) | 3% | 2.20% on VDD, 1.81% on VSS, east IOTLB column (run 016 placement); 1.85% on VDD, 1.68% on VSS, east IOTLB column (run 019 placement) | runs 016, 019 |
 | sign-off rtl | pass | 6 of 6 items pass on the synthesized netlist of commit a98a1b7 (`--only rtl`, run 016); on run 017's repaired database every register pairs and only the three scan-order faults differ | runs 016, 017 |
 | sign-off structure, equiv, rtl, gatesim on the repaired database | pass | structure 7 of 7, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 on run 017's `6_cts.odb` rebuilt with commit 886364a | run 017 |
 | setup and hold after routing, sign-off slack | 0 | setup -422.6 ps at SS, hold -38.1 ps at FF | run 013 |
@@ -90,7 +91,7 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
   GDS layers; scan shift of every chain; four-state reset simulation; clock insertion and skew; bench
   figures; the merge case; the layout pictures' size. Flat timing across a hierarchy does not apply,
   because the design is one flat level.
-- CI in about 28 minutes on four cores (below).
+- CI in about 19 to 28 minutes on four to ten cores (below).
 
 ### RTL freeze
 
@@ -104,8 +105,8 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
   threads), and then stalled with passes of about 25 minutes. Twelve of the 47 are M4 spacing markers
   at the seams of the abutted IOTLB macros, where the upper macro's lowest pin meets the lower macro,
   and about 25 stand in one spot of the pending buffer among the leaf nets of its gated header clocks.
-  The IOTLB macros now stand 2.16 um apart (commits 7af51a0, 7299cc0); the pending buffer's spot is
-  not yet read. The ECO, the final stream and sign-off of the frozen RTL wait on a routed database.
+  The IOTLB macros now stand 2.16 um apart (commits 7af51a0, 7299cc0, 838011a), which no router run
+  has judged yet; the pending buffer's spot is not yet read. The ECO, the final stream and sign-off of the frozen RTL wait on a routed database.
 - ECO: tried on a part-routed database (run 018's record), it found two faults that commit 95777bf
   fixes: unbounded setup repair and a stop at hold repair's buffer cap. Routed timing there read
   -400.9 ps setup and -90.7 ps hold, partly from detours of the unfinished route and partly because
@@ -158,7 +159,9 @@ It runs its steps side by side on `THREADS` cores (all of them by default), each
 | floorplan-faults | the floorplan check on its bad databases | 188 s |
 
 The mutants are the longest step, so more cores shorten CI most there. A clean clone of commit 7f3081b
-passed every step in 1,509 s at `THREADS=10`, beside a 4-thread global-routing run.
+passed every step in 1,509 s at `THREADS=10`, beside a 4-thread global-routing run. A clean clone of
+commit 838011a passed every step in 1,150 s at `THREADS=6`, beside a 9-thread run of the flow (run 019):
+flow 587 s, signoff-early 378 s, signoff-mutants 768 s, floorplan-faults 171 s.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
