@@ -47,9 +47,9 @@ M2, 8 M3 spacing markers and the rest on M5 and M6. They stand in three kinds of
   ``inst:gen_bank[0]...u_tag.u_macro net:gen_bank[2]...u_data.rdata[0]``. Thirteen such markers stood
   after the second and third passes and twelve after every pass from the fourth on: the router cannot clear them,
   because the pin lies within spacing of the neighbouring macro's edge.
-- About 25 markers in one spot of the pending buffer at (88 to 96, 89 to 101) um, among the leaf nets
-  of its gated header clocks (``clknet_..._u_pending_buffer.gen_half[...].header_clk``), which carry the
-  tree's double-spacing rule on M4 and M5.
+- About 25 markers in one spot of the pending buffer at (88 to 96, 89 to 101) um, among the nets
+  of its gated header clocks (``clknet_..._u_pending_buffer.gen_half[...].header_clk``), whose upper
+  nets carry the tree's double-spacing rule.
 - A few single markers against the supply straps on M3 and M6.
 
 A router that keeps markers it cannot clear runs to its limit of passes, so the stall is a floorplan
@@ -57,7 +57,12 @@ fault, not a matter of more passes. Commit 7af51a0 puts a 2.16 um gap (one step 
 and M4 tracks meet) under a hard placement blockage between stacked IOTLB macros, and commit 7299cc0
 lets the macro grids reach 1.08 um above and below each macro, because the grid first stopped on an M5
 channel in the gap that it could not repair (PDN-0179). The gap changes nothing else of the outline.
-The pending buffer's spot is left to the next run's reading.
+The pending buffer's spot was read on the repaired database (``6_cts.odb``): the 8 by 12 um box at (88
+to 96, 89 to 101) um holds 380 cells with 67.7 um2 of cell area (71%, against 58% over the core),
+among them 67 BUFx12 clock buffers and 67 scan flops, and pins of 108 different header clock nets. The
+pending buffer gates each entry's header registers with its own clock gate, and the tree stage ends
+each of those small branches in BUFx12 buffers that it clusters here. No fix is made yet; smaller leaf
+buffers on the small gated branches, or spreading them, are the candidates.
 
 ECO on part-routed timing
 -------------------------
