@@ -106,7 +106,8 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
   at the seams of the abutted IOTLB macros, where the upper macro's lowest pin meets the lower macro,
   and about 25 stand in one spot of the pending buffer among the leaf nets of its gated header clocks.
   The IOTLB macros now stand 2.16 um apart (commits 7af51a0, 7299cc0, 838011a), which no router run
-  has judged yet; the pending buffer's spot is not yet read. The ECO, the final stream and sign-off of the frozen RTL wait on a routed database.
+  has judged yet. The pending buffer's spot holds 71% cell density with 67 BUFx12 clock buffers
+  ending 108 small gated header-clock branches (run 018's record), and has no fix yet. The ECO, the final stream and sign-off of the frozen RTL wait on a routed database.
 - ECO: tried on a part-routed database (run 018's record), it found two faults that commit 95777bf
   fixes: unbounded setup repair and a stop at hold repair's buffer cap. Routed timing there read
   -400.9 ps setup and -90.7 ps hold, partly from detours of the unfinished route and partly because
