@@ -70,3 +70,29 @@ default activity) on this placement:
 
 Both are within the 3% limit, against 2.20% and 1.81% on run 016's placement. Sign-off has not read
 this grid.
+
+Tree and repair
+---------------
+
+The tree stage (``flow/cts.tcl`` as in run 017) and timing repair, 1,796 s for repair at nine threads:
+
+.. code-block:: text
+
+   cts: 211 clock gates lifted above their leaves
+   cts: 21 macros hung on the register tree, 19 outside a lead of 30 to 50 ps
+   worst slack max -160.25
+   worst slack min -104.69
+   [INFO RSZ-0099] Repairing 113 out of 2273 (5.00%) violating endpoints...
+   [INFO RSZ-0032] Inserted 2313 hold buffers.
+   repair: slow  setup WNS    -63.2 ps  TNS    -7964.3 ps  hold WNS     11.2 ps; fast  setup WNS    141.1 ps  TNS        0.0 ps  hold WNS     -0.9 ps; cells 99685, SLVT 1199 (1.2%)
+
+   clock scene sinks             count  first ps   mean ps   last ps  skew ps
+   clk   slow  registers         20113     332.5     395.3     500.5    168.0
+   clk   slow  macros               21     275.4     330.6     425.0    149.6
+   hclk  slow  registers           319     155.5     173.9     210.2     54.8
+   clock_report: FAIL, the specification's slow-corner targets are missed: clk insertion 500.5 ps over 350, clk skew 168.0 ps over 40, hclk insertion 210.2 ps over 200, hclk skew 54.8 ps over 40
+
+Against run 017: setup -63.2 ps for -66.3 ps (TNS -8.0 ns for -14.3 ns), hold at FF -0.9 ps for
+-7.0 ps, 99,685 cells for 100,890, register skew 168.0 ps for 189.1 ps. Nineteen macros now fall
+outside their clock lead instead of twelve. The tree and the timing still miss; these are figures of
+placement parasitics, and run 018 showed routed clock wires slower than that estimate.
