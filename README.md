@@ -48,12 +48,12 @@ commit of each run.
 | mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | CI of commit e691f02 |
 | outline | 3:2 at 56%, die at most 43,402 um2 | die 255.15 x 170.10 um (43,401 um2), core 251.91 x 167.94 um, 55.81% at the start, 58% placed | CI of commit e691f02; run 017 |
 | cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,787 synthesized, 91,094 placed before the tree, 100,890 after the tree and timing repair | run 017 |
-| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -73.9 ps | run 017 |
-| setup slack at SS after the tree and repair (placement parasitics) | 0 | -66.3 ps, TNS -14.3 ns | run 017 |
-| hold slack after repair (placement parasitics) | 0 | -3.8 ps at SS, -7.0 ps at FF | run 017 |
-| SLVT share | at most 25% | 910 of 100,890 cells (0.9%) | run 017 |
-| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 513.7 ps, 189.1 ps after repair; 123.8 ps of skew on run 016's placement | runs 016, 017 |
-| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 211.2 ps, 53.7 ps | run 017 |
+| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -73.9 ps (run 017); -70.3 ps (run 019) | runs 017, 019 |
+| setup slack at SS after the tree and repair (placement parasitics) | 0 | -66.3 ps, TNS -14.3 ns (run 017); -63.2 ps, TNS -8.0 ns (run 019) | runs 017, 019 |
+| hold slack after repair (placement parasitics) | 0 | -3.8 ps at SS, -7.0 ps at FF (run 017); +11.2 ps at SS, -0.9 ps at FF (run 019) | runs 017, 019 |
+| SLVT share | at most 25% | 910 of 100,890 cells (0.9%) in run 017; 1,199 of 99,685 (1.2%) in run 019 | runs 017, 019 |
+| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 513.7 ps, 189.1 ps after repair (run 017); 123.8 ps of skew on run 016's placement; 500.5 ps, 168.0 ps after repair (run 019) | runs 016, 017, 019 |
+| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 211.2 ps, 53.7 ps (run 017); 210.2 ps, 54.8 ps (run 019) | runs 017, 019 |
 | global route overflow | 0 | 0 (M2 56.8%, M3 54.6%, M4 50.9%, M7 4.6% used); 0 with the larger reserves (M2 61.6%, M7 9.8% of smaller capacities) | run 017 |
 | static IR drop, the project's estimate before routing (default activity) | 3% | 2.20% on VDD, 1.81% on VSS, east IOTLB column (run 016 placement); 1.85% on VDD, 1.68% on VSS, east IOTLB column (run 019 placement) | runs 016, 019 |
 | sign-off rtl | pass | 6 of 6 items pass on the synthesized netlist of commit a98a1b7 (`--only rtl`, run 016); on run 017's repaired database every register pairs and only the three scan-order faults differ | runs 016, 017 |
