@@ -96,3 +96,23 @@ Against run 017: setup -63.2 ps for -66.3 ps (TNS -8.0 ns for -14.3 ns), hold at
 -7.0 ps, 99,685 cells for 100,890, register skew 168.0 ps for 189.1 ps. Nineteen macros now fall
 outside their clock lead instead of twelve. The tree and the timing still miss; these are figures of
 placement parasitics, and run 018 showed routed clock wires slower than that estimate.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              543482        315766           58.10%             0 /  0 /  0
+   M3              845248        465447           55.07%             0 /  0 /  0
+   M4              800664        455663           56.91%             0 /  0 /  0
+   M5              944039        328307           34.78%             0 /  0 /  0
+   M6              852077        372502           43.72%             0 /  0 /  0
+   M7              843480         58231            6.90%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1370030 um
+   route: global route overflow 0
+   route: slow  global route: setup WNS   -182.4 ps  TNS  -102082.3 ps  hold WNS    -33.4 ps; fast  global route: setup WNS    115.0 ps  TNS        0.0 ps  hold WNS    -37.4 ps; global route overflow 0
+
+No overflow, with 1,370,030 um of global wire against 1,477,554 um for run 017's database at the same
+reserves. The estimate from the global routes puts the clock nets on their routes, which the tree stage
+estimated on M5, so its slack is not comparable with the repair's. The global route took 627 s.
