@@ -198,3 +198,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 47 after twelve passes
      - 100,890 cells
      - `018 <018_router_stall.rst>`_
+   * - 019
+     - 838011a (RTL of 06f26b0)
+     - floorplan with gaps between stacked IOTLB macros, through global route; the router started
+     - -70.3 placed, -63.2 after repair
+     - -8.0 after repair
+     - +11.2 at SS, -0.9 at FF after repair
+     - 0
+     - see record
+     - 24,376 um2 placed, 99,685 cells after repair
+     - `019 <019_macro_gaps.rst>`_
