@@ -28,7 +28,7 @@ keeps its figures:
    pdn: the grid takes 627 of 2624 M6 tracks in the core (23.9%)
    pdn: the grid takes 959 of 3936 M7 tracks in the core (24.4%)
 
-With the kit's row halo of 0.54 um, four rows ran through each gap under its blockage, and the tap
+With the former row halo of 0.54 um, four rows ran through each gap under its blockage, and the tap
 stage put 48 taps there, which detailed placement's check refused (DPL-0004, DPL-0033). Taking those
 taps out (commit 7861b0f) placed the design, but sign-off's early placement check in CI then found 154
 cells beside the gaps over 30 um from a tap (``_082204_`` at (189.83, 23.49) and others). The rows now
