@@ -33,8 +33,8 @@ The design is **not signed off**. Two databases matter now:
   is still no routed database, ECO or sign-off run of the frozen RTL. Twelve of the last markers sit
   at the seams of the abutted IOTLB macros, which the router cannot clear; commits 7af51a0, 7299cc0
   and 838011a open a 2.16 um gap between stacked macros. **Run 019** takes the frozen RTL through
-  the flow again on that floorplan (placed slack with ideal clocks -70.3 ps; see its record for how
-  far it reached).
+  the flow again on that floorplan, through global routing with no overflow (placed slack with ideal
+  clocks -70.3 ps, -63.2 ps after the tree and repair); its detailed routing has not ended.
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run.
@@ -104,10 +104,11 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
   database from 82,257 violations after its first pass to 47 after twelve (run 018, 5 h 7 min on 13
   threads), and then stalled with passes of about 25 minutes. Twelve of the 47 are M4 spacing markers
   at the seams of the abutted IOTLB macros, where the upper macro's lowest pin meets the lower macro,
-  and about 25 stand in one spot of the pending buffer among the leaf nets of its gated header clocks.
+  and about 25 stand in one spot of the pending buffer among the nets of its gated header clocks.
   The IOTLB macros now stand 2.16 um apart (commits 7af51a0, 7299cc0, 838011a), which no router run
   has judged yet. The pending buffer's spot holds 71% cell density with 67 BUFx12 clock buffers
-  ending 108 small gated header-clock branches (run 018's record), and has no fix yet. The ECO, the final stream and sign-off of the frozen RTL wait on a routed database.
+  ending 108 small gated header-clock branches (run 018's record), and has no fix yet. The ECO, the
+  final stream and sign-off of the frozen RTL wait on a routed database.
 - ECO: tried on a part-routed database (run 018's record), it found two faults that commit 95777bf
   fixes: unbounded setup repair and a stop at hold repair's buffer cap. Routed timing there read
   -400.9 ps setup and -90.7 ps hold, partly from detours of the unfinished route and partly because
@@ -115,14 +116,15 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
 - Scan ordering: on run 017 it left three scan-out port nets with logic on a second, same-named net,
   which broke sign-off's structure, equiv, rtl and gatesim on the repaired database. The fix (commit
   886364a) passes structure, equiv, rtl and gatesim on the rebuilt, repaired database.
-- Timing: setup misses by 66 ps after the tree and repair on run 017 (placement parasitics), and the
-  placed slack with ideal clocks is -73.9 ps on the netlist of commit a98a1b7 against -48.0 ps on the
-  netlist before it. The register skew of 124 to 193 ps, depending on the placement, is larger than
-  the margin. A second lift of the clock gates cut the skew but cost setup and was taken back (run 016).
-- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps, and 12 of 21 macros
-  fall outside their 30 to 50 ps lead (run 017).
-- Static IR drop: the project's estimate reads 2.20% after the denser macro straps (run 016), but
-  sign-off has not yet read a database with the new grid. Run 013's sign-off read 5.05%.
+- Timing: setup misses by 66 ps (run 017) and 63 ps (run 019) after the tree and repair (placement
+  parasitics), and the placed slack with ideal clocks is -73.9 ps (run 017) and -70.3 ps (run 019) on
+  the netlist of commit a98a1b7 against -48.0 ps on the netlist before it. The register skew of 124 to
+  193 ps, depending on the placement, is larger than the margin. A second lift of the clock gates cut the skew but cost setup and was taken back (run 016).
+- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps, and 12 (run 017) or 19
+  (run 019) of 21 macros fall outside their 30 to 50 ps lead. Routed clock wires are slower than the
+  tree stage's M5 estimate (run 018).
+- Static IR drop: the project's estimate reads 2.20% after the denser macro straps (run 016) and 1.85%
+  on run 019's placement, but sign-off has not yet read a database with the new grid. Run 013's sign-off read 5.05%.
 - Electrical repair, hold repair and the routed figures of the ECO stage have not run on a routed
   database of the frozen RTL.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
