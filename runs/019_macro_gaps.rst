@@ -116,3 +116,27 @@ Global routing
 No overflow, with 1,370,030 um of global wire against 1,477,554 um for run 017's database at the same
 reserves. The estimate from the global routes puts the clock nets on their routes, which the tree stage
 estimated on M5, so its slack is not comparable with the repair's. The global route took 627 s.
+
+Detailed routing, first pass
+----------------------------
+
+``make -o build/impl/7_1_grt.odb route THREADS=14``, stopped after the first pass because the working
+time ran out (no database is written before the router ends):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 72269.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing     232    824      0   5779      0   5351      0    622      0     54      0      9
+   CutSpcTbl            0      0      0      0   1135      0   1330      0    443      0    217      0
+   EOL                  0   2695      0    618      0    477      0    156      0     40      0     25
+   Metal Spacing        1   1070      0   3626      0   2454      0   1274      0    957      0     95
+   Recheck             18   6123      0   4396      0   1833      0    678      0    287      0     21
+   Short                0   3117    119    856     34   1731    185    953    104   1411     50     81
+   eolKeepOut           0  15666      0   1890      0   2264      0    728      0    165      0     75
+   [INFO DRT-0267] cpu time = 06:06:26, elapsed time = 00:27:39, memory = 16697.58 (MB), peak = 17797.07 (MB)
+   Total wire length = 1140658 um.
+
+The first pass left 72,269 violations in 27 minutes on 14 threads, against 82,257 in 45 minutes on 13
+threads for run 017's database (run 018). Whether the seam markers are gone shows only in the later
+passes' reports, which this run did not reach.

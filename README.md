@@ -34,7 +34,8 @@ The design is **not signed off**. Two databases matter now:
   at the seams of the abutted IOTLB macros, which the router cannot clear; commits 7af51a0, 7299cc0
   and 838011a open a 2.16 um gap between stacked macros. **Run 019** takes the frozen RTL through
   the flow again on that floorplan, through global routing with no overflow (placed slack with ideal
-  clocks -70.3 ps, -63.2 ps after the tree and repair); its detailed routing has not ended.
+  clocks -70.3 ps, -63.2 ps after the tree and repair); the router's first pass left 72,269
+  violations in 27 minutes (82,257 in 45 minutes in run 018), and the run was stopped there.
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run.
