@@ -70,9 +70,11 @@ ECO_REPAIR ?=
 # placer's repair buffers, so that CI can check the database of this stage
 CI_PLACE ?= 0
 
-# Detailed routing: a number bounds the router's passes, for a trial that must end within a session;
-# empty leaves the router's own limit
-DROUTE_END_ITER ?=
+# Detailed routing: the router's passes are bounded at ten in the routing and ECO stages, so that a pass
+# of the flow ends within a working session. On the frozen RTL the router's twelve passes of run 018 took
+# 5 h 7 min: 70 violations were left after the tenth, and the two passes after it took 49 minutes to
+# clear 23 more. The ECO's own routing takes up what the bound leaves. Empty leaves the router's own limit of 64 passes.
+DROUTE_END_ITER ?= 10
 
 # Constraints by mode
 SDC_FUNC := constraints/func.sdc
