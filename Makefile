@@ -70,10 +70,11 @@ ECO_REPAIR ?=
 # placer's repair buffers, so that CI can check the database of this stage
 CI_PLACE ?= 0
 
-# Detailed routing: the router's passes are bounded at ten in the routing and ECO stages, so that a pass
-# of the flow ends within a working session. On the frozen RTL the router's twelve passes of run 018 took
-# 5 h 7 min: 70 violations were left after the tenth, and the two passes after it took 49 minutes to
-# clear 23 more. The ECO's own routing takes up what the bound leaves. Empty leaves the router's own limit of 64 passes.
+# Detailed routing: the router ends with its pass 10 (eleven passes, counted from 0) in the routing and
+# ECO stages, so that a pass of the flow ends within a working session. On the frozen RTL run 018's router,
+# without a bound, left 48 violations after pass 10 and 47 after pass 11, and was stopped in pass 12 after
+# 5 h 7 min. Run 020 ended at 17 violations after pass 10 in 3 h 11 min on
+# 14 threads. The ECO's own routing takes up what the bound leaves. Empty leaves the router's own limit.
 DROUTE_END_ITER ?= 10
 
 # Constraints by mode

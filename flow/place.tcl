@@ -20,6 +20,11 @@ set_wire_rc -signal -resistance 3.23151E-02 -capacitance 1.73323E-01
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 
+# Give every constant input a tie cell of its own beside it. Synthesis maps one tie cell of each kind,
+# and in run 020 the low one drove 393 pins across the die with a routed slew of 9.7 ns.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 set start [clock seconds]
