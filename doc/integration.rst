@@ -7,23 +7,30 @@ tables over its own AXI4 read master, sends page requests to the message block, 
 an AHB-Lite slave on the configuration fabric. The ports, registers and ordering rules are given in
 *Tsumebite-IOMMU interface*, and the design in *Tsumebite-IOMMU specification*.
 
-The figures in these notes come from run 013, the routed database of the third full pass, and from the
-hand-off views that the Makefile built from it. That database is not signed off (sign-off fails on
-setup, hold, routing, static IR drop and the RTL proof). Each figure names its run, and every one will
-be replaced by the final run's. Figures that rest on the SRAM macros' typical-only views are marked as
-estimates. They are the timing of every path through a macro, and with it the Liberty models, as well
-as the power and the IR drop.
+The figures in these notes come from run 020, the routed database of the frozen RTL, and from the
+hand-off views that the Makefile built from it. The database was built by the flow of commit 838011a,
+and the stages after routing ran at commit 8b55d2e, whose flow is the same. No ECO was applied. The
+router of the ECO stage stopped with DRT-1231 (a pin without an access point), so the stage ran with
+``ECO_REPAIR=0`` and the final database is the routed one as the router left it. It holds 17 router
+violations in one spot of the pending buffer, at x = 70.9 to 75.9 um and y = 105.3 to 119.8 um.
+
+The database is not signed off. Sign-off fails on setup and hold slack (-161.9 ps setup at SS, -44.3
+ps hold at FF), on the slew and load limits, on the clocks, on routing, on LVS (one short), on DRC and
+on static IR drop. Each table below names its run. Figures that rest on the SRAM macros' typical-only
+views are estimates. They are the timing of every path through a macro, and with it the Liberty models,
+as well as the power and the IR drop.
 
 Outline and pins
 ----------------
 
-The block is 251.10 by 167.40 um (run 013). Place it in R0, with your pad grid aligned to the block
-as given under Supplies, because the pin edges, the supply straps and sign-off's feed points all
-assume that placement. Signal pins are 0.024 by 0.4 um rectangles that reach 0.4 um in from the block
-edge. North and south pins are on M5 and west pins on M4. The east edge has no pins. Positions along
-an edge are pin centres from the block's lower-left corner.
+The block is 255.15 by 170.10 um (run 020). Its core spans (1.62, 1.08) to (253.53, 169.02) um in 622
+rows and holds the 21 SRAM macros and 99,687 placed cells, 1,199 of them SLVT (1.2%). Place the block in
+R0, with your pad grid aligned to it as given under Supplies, because the pin edges, the supply straps
+and sign-off's feed points all assume that placement. Signal pins are 0.024 by 0.4 um rectangles that
+reach 0.4 um in from the block edge. North and south pins are on M5 and west pins on M4. The east edge
+has no pins. Positions along an edge are pin centres from the block's lower-left corner.
 
-.. list-table:: Pins by edge (LEF abstract of run 013)
+.. list-table:: Pins by edge (LEF abstract of run 020)
    :header-rows: 1
    :widths: 10 8 52 8 22
 
@@ -36,25 +43,26 @@ an edge are pin centres from the block's lower-left corner.
      - M5
      - ``rp0_req_*``, ``clk``, ``rst_n``, ``rp1_req_*``, west to east
      - 262
-     - x 3.66 to 158.41 um, 0.576 um
+     - x 3.66 to 160.43 um, 0.576 um
    * - north
      - M5
      - ``fab0_*``, ``fab1_*``, ``axi_*``, west to east
      - 401
-     - x 3.66 to 179.05 um, 0.432 um
+     - x 3.66 to 181.69 um, 0.432 um
    * - west
      - M4
      - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``, ``prq_*``, ``prs_*``, ``ahb_*``,
        ``hclk``, south to north
      - 318
-     - y 3.11 to 161.56 um, 0.384 um
+     - y 3.11 to 165.73 um, 1.104 um (test), 0.384 um (``prq_*``, ``prs_*``), 0.432 um
+       (``ahb_*``, ``hclk``)
    * - east
      -
      - none
      - 0
      -
 
-``clk`` is at x = 81.08 um on the south edge and ``hclk`` at y = 161.56 um on the west edge. The LEF
+``clk`` is at x = 83.15 um on the south edge and ``hclk`` at y = 165.73 um on the west edge. The LEF
 abstract gives the position of every pin.
 
 Layers
@@ -87,12 +95,12 @@ Clocks
 
 The block synchronizes every crossing between its two clocks itself, so you need no phase relation
 between them. Each clock has a tree of its own inside the block, measured below on the final database
-of run 013 with extracted parasitics (``make clock-report``). Balance your trees with each clock pin
-of the block as a sink whose own insertion delay is the block's mean, for ``clk`` 422.7 ps at SS and
-248.8 ps at FF, so that the block's registers are clocked together with those of the link partners.
+of run 020 with extracted parasitics (``make clock-report``). Balance your trees with each clock pin
+of the block as a sink whose own insertion delay is the block's mean, for ``clk`` 382.9 ps at SS and
+226.1 ps at FF, so that the block's registers are clocked together with those of the link partners.
 The port budgets below are measured against that mean.
 
-.. list-table:: Clock insertion delay at the registers (run 013, ``make clock-report``)
+.. list-table:: Clock insertion delay at the registers (run 020, ``make clock-report``)
    :header-rows: 1
 
    * - clock
@@ -105,39 +113,41 @@ The port budgets below are measured against that mean.
    * - ``clk``
      - SS
      - 20,113
-     - 346.7
-     - 422.7
-     - 519.4
-     - 172.6
+     - 315.9
+     - 382.9
+     - 479.5
+     - 163.7
    * - ``clk``
      - FF
      - 20,113
-     - 205.6
-     - 248.8
-     - 307.6
-     - 102.0
+     - 187.6
+     - 226.1
+     - 292.4
+     - 104.8
    * - ``hclk``
      - SS
      - 319
-     - 179.2
-     - 192.3
-     - 208.9
-     - 29.7
+     - 149.0
+     - 167.6
+     - 203.6
+     - 54.6
    * - ``hclk``
      - FF
      - 319
-     - 102.4
-     - 110.1
-     - 119.7
-     - 17.4
+     - 82.0
+     - 92.8
+     - 112.6
+     - 30.6
 
-The 21 macro clock pins are clocked earlier on purpose, at 322.5 to 401.7 ps at SS (191.6 to 260.7 ps
+The 21 macro clock pins are clocked earlier on purpose, at 261.6 to 408.1 ps at SS (157.5 to 258.9 ps
 at FF), and are left out of the mean. Each arrival is the midpoint of its early and late value under
 the 5% on-chip-variation derate of the constraints.
 
-In run 013 the ``clk`` tree misses the specification's targets of 350 ps insertion and 40 ps skew at SS
+In run 020 the ``clk`` tree misses the specification's targets of 350 ps insertion and 40 ps skew at SS
 (see *Tsumebite-IOMMU specification*, section Clock tree), and ``hclk`` misses its 200 ps insertion
-target. The timing views include the tree as built.
+and 40 ps skew targets. Sign-off also finds the ``clk`` arrival at 103 of the 1,132 port registers
+more than 50 ps from the mean at SS (worst 64.3 ps early), and a clock slew of up to 152.6 ps at TT on
+122 clock pins against 60 ps. The timing views include the tree as built.
 
 Port budgets
 ------------
@@ -242,7 +252,7 @@ The block has full scan with 16 chains. Chain k runs from ``scan_in[k]`` to ``sc
 the west edge. The chains were stitched by location and ordered by clock leaf after the tree, and no
 chain mixes the two clock domains.
 
-.. list-table:: Chains of run 013
+.. list-table:: Chains of run 020
    :header-rows: 1
 
    * - chains
@@ -256,10 +266,12 @@ chain mixes the two clock domains.
      - 309
 
 A shift takes 1,341 cycles. To shift, hold ``scan_en`` and ``test_mode`` high and pulse ``clk`` and
-``hclk`` at up to 100 MHz. The shift mode is timed with every port at 30% of the 10 ns period (3.0 ns)
-against the mean clock arrival of its domain. No chain crosses the two domains, so no path between
-them is checked for hold in shift mode, and the constraints take it that the tester drives the two
-clocks apart.
+``hclk`` at up to 100 MHz. The scan flops have only an inverting output, so the chains of odd length (4,
+9, 14 and 15) deliver their data inverted at ``scan_out`` and the others deliver it true. The shift
+simulation of run 020 flushed all 16 chains. The shift mode is timed with every port at 30% of the 10 ns
+period (3.0 ns) against the mean clock arrival of its domain. No chain crosses the two domains, so no
+path between them is checked for hold in shift mode, and the constraints take it that the tester drives
+the two clocks apart.
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +305,12 @@ Under each pad column runs a group of five VDD and five VSS straps on M7, 0.288 
 pitch, the VDD straps on the west half. A pad lands on the five straps of its net, at 0.224, 0.672,
 1.120, 1.568 and 2.016 um west of the pad centre for VDD and east of it for VSS. Sign-off's IR check
 takes these 240 feed points of each net as ideal supplies. Two more sets of straps have no pad above
-them: a group of five of each net centred at x = 239.73 um, between the last pad column and the east
-edge, and four VDD straps at x = 247.84 to 249.47 um, just inside the east core edge. In the LEF
-abstract the ``VDD`` and ``VSS`` pins are all of these M7 straps (69 VDD and 65 VSS shapes, run 013).
+them. A group of three of each net lies at x = 240.51 to 243.04 um, midway between the last pad column
+and the east core edge, and a group of five of each net lies at x = 247.84 to 252.16 um, where the
+20 um strap pitch repeats once more inside the core. In the LEF abstract the ``VDD`` and ``VSS`` pins
+are all of these M7 straps (68 VDD and 68 VSS shapes, run 020).
 
-.. list-table:: Power at TT on the workload, mode ``func`` (sign-off of run 013, estimate)
+.. list-table:: Power at TT on the workload, mode ``func`` (sign-off of run 020, estimate)
    :header-rows: 1
 
    * - part
@@ -305,19 +318,23 @@ abstract the ``VDD`` and ``VSS`` pins are all of these M7 straps (69 VDD and 65 
    * - SRAM macros
      - 133.3
    * - clock network
-     - 10.3
+     - 10.4
    * - registers
-     - 7.9
+     - 8.2
    * - combinational cells
-     - 3.0
+     - 3.1
    * - total
-     - 154.4
+     - 154.9
 
-That is 221 mA per rail at 0.7 V. Sign-off measured the power in the functional mode only, on the
-testbench's workload run with ``clk`` at 1 ns and ``hclk`` at 4 ns. The shift mode has no power figure
-yet. The macro power is what the macros' typical Liberty views state.
+That is 221 mA per rail at 0.7 V. The total is the load of sign-off's IR check (0.155 W at 0.7 V), and
+the parts are summed from sign-off's power of each instance, with the clock tree's buffers, clock gates
+and dummy loads as the clock network. Sign-off measured the power in the functional mode only, on the
+testbench's workload run with ``clk`` at 1 ns and ``hclk`` at 4 ns and without cell delays, so glitch
+power is left out. The shift mode has no power figure yet. The macro power is what the macros' typical
+Liberty views state (59.3 mW) plus the full-load power that the specification gives each macro (74 mW
+for the 21, see *Tsumebite-IOMMU specification*, section Static IR-drop estimate).
 
-.. list-table:: Static IR drop (sign-off of run 013, estimate)
+.. list-table:: Static IR drop (sign-off of run 020, estimate)
    :header-rows: 1
 
    * - rail
@@ -325,15 +342,15 @@ yet. The macro power is what the macros' typical Liberty views state.
      - where
      - limit
    * - VDD
-     - 35.3 mV (5.05%)
-     - (241.1, 11.9) um, east IOTLB column
+     - 41.2 mV (5.88%)
+     - (245.15, 11.88) um, east IOTLB column, ``gen_bank[1].u_bank.gen_way[1].u_data.u_macro``
      - 3%
    * - VSS
-     - 25.1 mV (3.58%)
-     - (241.1, 33.1) um, east IOTLB column
+     - 29.1 mV (4.16%)
+     - (245.15, 35.256) um, east IOTLB column, ``gen_bank[1].u_bank.gen_way[1].u_tag.u_macro``
      - 3%
 
-Both rails miss the block's limit of 3% in run 013. That limit is the block's share, and the drop of
+Both rails miss the block's limit of 3% in run 020. That limit is the block's share, and the drop of
 your grid and package up to the pads adds to it.
 
 Four instances
@@ -354,7 +371,7 @@ physical views in one OpenROAD session and each mode's constraints and each timi
 of its own, and it fails when any view is missing or empty. The corners are SS (0.63 V, 100 C), TT
 (0.7 V, 25 C) and FF (0.77 V, 0 C), and the modes are ``func`` and ``shift``.
 
-.. list-table:: Views of run 013
+.. list-table:: Views of run 020
    :header-rows: 1
    :widths: 38 22 22 18
 
@@ -365,27 +382,27 @@ of its own, and it fails when any view is missing or empty. The corners are SS (
    * - ``tsumebite_iommu.gds``
      - layout
      -
-     - 210.4 MB
+     - 207.4 MB
    * - ``tsumebite_iommu.lef``
      - abstract
      -
-     - 158 kB
+     - 159 kB
    * - ``tsumebite_iommu.v``
      - netlist
      -
-     - 14.0 MB
+     - 14.1 MB
    * - ``tsumebite_iommu_pg.v``
      - netlist with supply pins
      -
-     - 49.7 MB
+     - 51.2 MB
    * - ``tsumebite_iommu_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - parasitics
      - SS, TT, FF
-     - 257.4 MB each
+     - 244.8 MB each
    * - ``tsumebite_iommu_func.sdc``, ``_shift.sdc``
      - constraints
      - ``func``, ``shift``
-     - 458 kB, 434 kB
+     - 470 kB, 494 kB
    * - ``tsumebite_iommu_func_SS.lib``, ``_func_TT.lib``, ``_func_FF.lib``
      - timing model
      - SS, TT, FF in ``func``
@@ -393,11 +410,11 @@ of its own, and it fails when any view is missing or empty. The corners are SS (
    * - ``tsumebite_iommu_shift_SS.lib``, ``_shift_TT.lib``, ``_shift_FF.lib``
      - timing model
      - SS, TT, FF in ``shift``
-     - 261 kB each
+     - 262 kB each
 
 GDS
-  The stream of the finish stage, copied. The layer check of the finish stage found no shape on M8, V7,
-  V8, M9 or V9. The macros are black boxes in it.
+  The stream of the finish stage, copied. The layer check of run 020 found no shape on M8, V7, V8, M9
+  or V9. The macros are black boxes in it.
 
 LEF
   ``write_abstract_lef -bloat_occupied_layers``, which blocks each layer that the block uses over its
@@ -419,14 +436,15 @@ Liberty
   propagated, so the clock tree of the block is in every arc. Use the SDC for the budgets. The models
   are estimates, because the SS and FF models take the macros' typical view as well.
 
-  In the shift mode of run 013 some registers behind clock gates are left unclocked. The path from
-  ``scan_in[0]`` to the first flop of chain 0, ``u_ingress0.skid_q[3]_reg`` behind the ingress skid
-  gate, is reported as unconstrained, and no path reaches ``scan_out[0]`` from the last flop,
-  ``u_ingress0.main_q[4]_reg`` behind the ingress main gate. The mode's source constraints give the same
-  result as the flat file. The shift models therefore have no arc to ``scan_out`` of chains 0 to 8, 13
-  and 14, none from ``scan_in`` of chains 0 to 9 and 11, none to ``fab0_header``, ``fab1_header`` and
-  ``prq_data``, and none from ``rp0_req_header``, ``rp1_req_header`` and ``prs_data``. The cause is not
-  known yet, and the shift models are incomplete until it is found.
+  In the shift mode the registers behind clock gates are left unclocked in the models. A chain has no
+  arc from its ``scan_in`` when its first flop is behind a clock gate, and none to its ``scan_out`` when
+  its last flop is. In chain 0, for example, the first flop is ``u_ingress0.skid_q[3]_reg`` behind the
+  ingress skid gate and the last is ``u_context_cache.gen_entry[10].key_r[8]_reg`` behind the gate of
+  its context-cache entry. The shift models of run 020 therefore have no arc to ``scan_out`` of chains
+  0 to 7, 10 and 14, none from ``scan_in`` of chains 0 to 8, 11 and 14, none to ``fab0_header``,
+  ``fab1_header`` and ``prq_data``, and none from ``rp0_req_header``, ``rp1_req_header`` and
+  ``prs_data``. Why the gated registers stay unclocked in the shift mode is not known yet, and the
+  shift models are incomplete until it is found.
 
   Load the ``func`` and ``shift`` models in separate modes of your analysis, because their arcs differ.
   Outputs that the block ties to a constant have no arc (``axi_araddr[2:0]``, ``axi_arid[4]``,
@@ -441,7 +459,7 @@ Netlist
 
 SPEF
   ``extract_parasitics`` with the platform's extraction rules. The kit has one rule set, so the three
-  corners share one extraction and their files are the same.
+  corners share one extraction and their files differ only in the date of the header.
 
 SDC
   ``write_sdc`` after the mode's constraints were read on the routed tree with the TT cells and

@@ -208,3 +208,13 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - see record
      - 24,376 um2 placed, 99,685 cells after repair
      - `019 <019_macro_gaps.rst>`_
+   * - 020
+     - 838011a, 8b55d2e (RTL of 06f26b0)
+     - detailed route (bounded at pass 10), ECO stopped by the router and left out, stream, views, sign-off
+     - -161.9 routed (sign-off)
+     - -94.8 routed
+     - -27.6 at SS, -44.3 at FF routed
+     - 0
+     - 17 router markers, 1 short
+     - 16,275 um2 of standard cells (sign-off), 99,687 cells
+     - `020 <020_routed_frozen_rtl.rst>`_

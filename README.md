@@ -8,9 +8,9 @@ page request goes out, and is retried in arrival order when the page response ar
 level, `tsumebite_iommu`, in SystemVerilog, laid out on ASAP7 with M8 and M9 removed at 1.0 GHz, with
 21 SRAM macros.
 
-![Placement of run 013: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
+![Placement of run 020: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
 
-The picture shows the routed database of run 013, and [runs/layout_routed.png](runs/layout_routed.png) shows its
+The picture shows the routed database of run 020, and [runs/layout_routed.png](runs/layout_routed.png) shows its
 signal wires by layer. You can draw both for any routed database with `make layout-picture PICTURE_ODB=FILE`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level contract
@@ -20,52 +20,48 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 
 ## Status
 
-The design is **not signed off**. Two databases matter now:
+The design is **not signed off**. Release 1.0 has not been named.
 
-- **Run 013**, the only routed, streamed and signed-off database, is of the RTL before the freeze (commit
-  a4b748f) on the old 612-row outline. Its whole sign-off run (checkout of commit 7fcaaf5,
-  `signoff run signoff/tsumebite_iommu.toml -j 11 --record`) gave SIGNOFF FAIL with 20 checks passed,
-  and its figures are in [runs/signoff.csv](runs/signoff.csv).
-- **Run 017** takes the frozen RTL (commit 06f26b0) on the locked 622-row outline, with the synthesis,
-  grid, placement and repair changes of commits c0793d6 to 65ad9ff, through global routing with no
-  overflow. **Run 018** routed that database in detail: 82,257 violations after the first pass, 47
-  after twelve passes in 5 h 7 min on 13 threads, where the router stalled and was stopped, so there
-  is still no routed database, ECO or sign-off run of the frozen RTL. Twelve of the last markers sit
-  at the seams of the abutted IOTLB macros, which the router cannot clear; commits 7af51a0, 7299cc0
-  and 838011a open a 2.16 um gap between stacked macros. **Run 019** takes the frozen RTL through
-  the flow again on that floorplan, through global routing with no overflow (placed slack with ideal
-  clocks -70.3 ps, -63.2 ps after the tree and repair); the router's first pass left 72,269
-  violations in 27 minutes (82,257 in 45 minutes in run 018), and the run was stopped there.
+**Run 020** is the first routed and signed-off database of the frozen RTL (commit 06f26b0) on the locked
+622-row outline, with the gaps between stacked IOTLB macros of commits 7af51a0 to 838011a. The router,
+bounded at its pass 10, left 17 violations after 3 h 11 min on 14 threads, all in one spot of the
+pending buffer; none at the IOTLB seams, where run 018 stalled. The ECO stage's router stopped with
+DRT-1231 (a pin without an access point), so the ECO was left out (`ECO_REPAIR=0`) and the routed
+database was streamed and signed off as routed. Its whole sign-off run (checkout of commit 8b55d2e,
+`signoff run signoff/tsumebite_iommu.toml -j 10 --record`, 69 min) gave SIGNOFF FAIL with 21 checks
+passed and routing, ir, drc, lvs, slack, clocks and electrical failed. Its figures are in
+[runs/signoff.csv](runs/signoff.csv), and the misses in [signoff/pending](signoff/pending). The
+hand-off views (`make views`) and the project's own checks ran on the same database.
+
+The only earlier signed-off database, run 013, is of the RTL before the freeze (commit a4b748f).
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | CI of commit e691f02 |
-| hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | CI of commit e691f02 |
-| testbench runs passing | every run | 12 of 12 in sign-off's bench, 14 of 14 in `make -f tb/tb.mk bench` | CI of commit e691f02 |
-| line and branch coverage | 90% each | 99.66% of lines, 99.06% of branches | CI of commit e691f02 |
-| mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) | CI of commit e691f02 |
-| outline | 3:2 at 56%, die at most 43,402 um2 | die 255.15 x 170.10 um (43,401 um2), core 251.91 x 167.94 um, 55.81% at the start, 58% placed | CI of commit e691f02; run 017 |
-| cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,787 synthesized, 91,094 placed before the tree, 100,890 after the tree and timing repair | run 017 |
-| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -73.9 ps (run 017); -70.3 ps (run 019) | runs 017, 019 |
-| setup slack at SS after the tree and repair (placement parasitics) | 0 | -66.3 ps, TNS -14.3 ns (run 017); -63.2 ps, TNS -8.0 ns (run 019) | runs 017, 019 |
-| hold slack after repair (placement parasitics) | 0 | -3.8 ps at SS, -7.0 ps at FF (run 017); +11.2 ps at SS, -0.9 ps at FF (run 019) | runs 017, 019 |
-| SLVT share | at most 25% | 910 of 100,890 cells (0.9%) in run 017; 1,199 of 99,685 (1.2%) in run 019 | runs 017, 019 |
-| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 513.7 ps, 189.1 ps after repair (run 017); 123.8 ps of skew on run 016's placement; 500.5 ps, 168.0 ps after repair (run 019) | runs 016, 017, 019 |
-| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 211.2 ps, 53.7 ps (run 017); 210.2 ps, 54.8 ps (run 019) | runs 017, 019 |
-| global route overflow | 0 | 0 (M2 56.8%, M3 54.6%, M4 50.9%, M7 4.6% used); 0 with the larger reserves (M2 61.6%, M7 9.8% of smaller capacities) | run 017 |
-| static IR drop, the project's estimate before routing (default activity) | 3% | 2.20% on VDD, 1.81% on VSS, east IOTLB column (run 016 placement); 1.85% on VDD, 1.68% on VSS, east IOTLB column (run 019 placement) | runs 016, 019 |
-| sign-off rtl | pass | 6 of 6 items pass on the synthesized netlist of commit a98a1b7 (`--only rtl`, run 016); on run 017's repaired database every register pairs and only the three scan-order faults differ | runs 016, 017 |
-| sign-off structure, equiv, rtl, gatesim on the repaired database | pass | structure 7 of 7, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24 on run 017's `6_cts.odb` rebuilt with commit 886364a | run 017 |
-| setup and hold after routing, sign-off slack | 0 | setup -422.6 ps at SS, hold -38.1 ps at FF | run 013 |
-| router DRC | 0 | 344 after eight passes (4 h 27 min on 12 threads); 47 after twelve passes of the frozen RTL, stalled (5 h 7 min on 13 threads) | runs 013, 018 |
-| static IR drop (sign-off) | 3% | 5.05% on VDD, 3.58% on VSS | run 013 |
-| sign-off routing, lvs, drc | clean | 60 shorts and 23 rules; lvs 40 shorts; drc 6 markers in 89 of 442 windows | run 013 |
-| sign-off electrical and clocks | clean | slew at 1,358 pins at SS, load at 4 pins; clock slew 179 ps at 192 pins at TT | run 013 |
-| power at TT on the workload (sign-off) | | 154.4 mW | run 013 |
-| GDS layer check, scan shift of the final netlist | pass, 16 chains | pass, 16 of 16 | run 013 |
+| hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | run 020 (sign-off and `make bench-figures`) |
+| hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 020 (sign-off and `make bench-figures`) |
+| testbench runs passing | every run | sign-off's bench 16 of 16 items (run 020); 14 of 14 in `make -f tb/tb.mk bench` (CI of commit e691f02) | run 020, CI of e691f02 |
+| line and branch coverage | 90% each | sign-off's coverage 3 of 3 items (run 020); 99.66% of lines, 99.06% of branches (CI of commit e691f02) | run 020, CI of e691f02 |
+| mutants caught | 85% all, 70% control | sign-off's mutants 2 of 2 items (run 020); 86.7% (26 of 30), 95% (19 of 20) (CI of commit e691f02) | run 020, CI of e691f02 |
+| outline | 3:2 at 56%, die at most 43,402 um2 | die 255.15 x 170.10 um (43,401 um2), core 251.91 x 167.94 um, 55.81% at the start | run 020 |
+| cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,766 synthesized, 99,687 placed in the final database | run 020 |
+| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -70.3 ps | run 019 (run 020's placement) |
+| setup slack at SS after the tree and repair (placement parasitics) | 0 | -63.2 ps, TNS -8.0 ns | run 019 (run 020's placement) |
+| setup slack after routing (sign-off) | 0 | -161.9 ps at SS, 2,116 of 42,228 endpoints, TNS -94.8 ns; met at TT and FF | run 020, no ECO |
+| hold slack after routing (sign-off) | 0 | -27.6 ps at SS, -35.3 ps at TT, -44.3 ps at FF (399 endpoints) | run 020, no ECO |
+| SLVT share | at most 25% | 1,199 of 99,687 cells (1.2%) | run 020 |
+| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 479.5 ps, 163.7 ps | run 020 (`make clock-report`, extracted) |
+| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 203.6 ps, 54.6 ps | run 020 |
+| global route overflow | 0 | 0 (M2 58.1%, M3 55.1%, M4 56.9%, M7 6.9% used) | run 019 (run 020's global route) |
+| router DRC | 0 | 17 after passes 0 to 10 (3 h 11 min on 14 threads), all in the pending buffer's gated-clock cluster | run 020 |
+| static IR drop (sign-off) | 3% | 5.88% on VDD, 4.16% on VSS, east IOTLB column; the project's estimate read 1.85% and 1.68% on the same placement | run 020 |
+| sign-off routing, lvs, drc | clean | routing 16 rule markers, one of them a short; lvs 1 short; drc 1 M2.S.6 marker in 94 of 468 windows | run 020 |
+| sign-off electrical and clocks | clean | slew at 1,294 pins at SS (worst 9.7 ns on the single tie-low cell's net), load at 1 pin; clock slew 152.6 ps at 122 pins at TT; port skew 64.3 ps at SS | run 020 |
+| sign-off structure, equiv, rtl, gatesim, crossings, sdc, power, macros | pass | every item passes | run 020 |
+| power at TT on the workload (sign-off) | | 154.9 mW | run 020 |
+| own checks on the final database | pass | floorplan targets 13 of 13, GDS layers, four-state reset, scan shift 16 of 16 chains, bench figures, merge check pass; the clock report fails (above) | run 020 |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
 
@@ -85,8 +81,8 @@ Figures that rest on the fakeram macros' typical-only views are estimates.
 - Flow stages from synthesis to the hand-off views, with global routing as a stage of its own that
   stops on overflow, the ECO on the routed database as a scripted stage (repair of slew and load,
   setup with SLVT, hold at both corners), and `make views`, which writes the GDS, LEF, netlists, SPEF,
-  stand-alone SDC and Liberty models by mode and corner, each in a session of its own. The views stage
-  has run on run 013's database only.
+  stand-alone SDC and Liberty models by mode and corner, each in a session of its own. The views of
+  run 020 were built from its final database in 17 minutes (`make views -j 2`).
 - Own checks for `make signoff`, each seen to refuse a bad input (`make own-checks-fault`): floorplan
   and scan targets with SLVT share, pin edges, routing layers, outline, utilization and placed cells;
   GDS layers; scan shift of every chain; four-state reset simulation; clock insertion and skew; bench
@@ -101,37 +97,40 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
 
 ### Open
 
-- Detailed routing: with the global-route reserves of commit f527be1 the router took run 017's
-  database from 82,257 violations after its first pass to 47 after twelve (run 018, 5 h 7 min on 13
-  threads), and then stalled with passes of about 25 minutes. Twelve of the 47 are M4 spacing markers
-  at the seams of the abutted IOTLB macros, where the upper macro's lowest pin meets the lower macro,
-  and about 25 stand in one spot of the pending buffer among the nets of its gated header clocks.
-  The IOTLB macros now stand 2.16 um apart (commits 7af51a0, 7299cc0, 838011a), which no router run
-  has judged yet. The pending buffer's spot holds 71% cell density with 67 BUFx12 clock buffers
-  ending 108 small gated header-clock branches (run 018's record), and has no fix yet. The ECO, the
-  final stream and sign-off of the frozen RTL wait on a routed database.
-- ECO: tried on a part-routed database (run 018's record), it found two faults that commit 95777bf
-  fixes: unbounded setup repair and a stop at hold repair's buffer cap. Routed timing there read
-  -400.9 ps setup and -90.7 ps hold, partly from detours of the unfinished route and partly because
-  routed clock wires are slower than the tree stage's M5 estimate (106 ps on one gated branch).
-- Scan ordering: on run 017 it left three scan-out port nets with logic on a second, same-named net,
-  which broke sign-off's structure, equiv, rtl and gatesim on the repaired database. The fix (commit
-  886364a) passes structure, equiv, rtl and gatesim on the rebuilt, repaired database.
-- Timing: setup misses by 66 ps (run 017) and 63 ps (run 019) after the tree and repair (placement
-  parasitics), and the placed slack with ideal clocks is -73.9 ps (run 017) and -70.3 ps (run 019) on
-  the netlist of commit a98a1b7 against -48.0 ps on the netlist before it. The register skew of 124 to
-  193 ps, depending on the placement, is larger than the margin. A second lift of the clock gates cut the skew but cost setup and was taken back (run 016).
-- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps, and 12 (run 017) or 19
-  (run 019) of 21 macros fall outside their 30 to 50 ps lead. Routed clock wires are slower than the
-  tree stage's M5 estimate (run 018).
-- Static IR drop: the project's estimate reads 2.20% after the denser macro straps (run 016) and 1.85%
-  on run 019's placement, but sign-off has not yet read a database with the new grid. Run 013's sign-off read 5.05%.
-- Electrical repair, hold repair and the routed figures of the ECO stage have not run on a routed
-  database of the frozen RTL.
+- ECO: on run 020's routed database the stage repaired slew, setup and hold on the extracted
+  parasitics (374 electrical buffers, setup on 98 of 1,966 endpoints, 736 hold buffers) and then its
+  router stopped in its first pass with DRT-1231 on three scan flops that the ECO had not changed
+  (`u_context_cache.gen_entry[19].root_r[20]_reg/D` and two others). The stop repeats at three
+  threads. The router's pin access had found an access point for every pin, so the cause is not yet
+  found, and run 020 was signed off without the ECO. Every slack, electrical and hold miss below rests
+  on that.
+- Detailed routing: 17 markers after the bounded passes, all in the pending buffer's cluster of gated
+  header clocks at (70.9 to 76.0, 105.3 to 119.8) um (run 020), the only region where the router
+  still works for long. The cluster holds many small gated branches, each ended by a large clock
+  buffer, and has no fix yet.
+- Electrical: the single tie-low cell of synthesis drove 393 pins across the die (routed slew 9.7 ns,
+  run 020). Commit caf750c gives each constant input its own tie cell in the placement stage (393 low
+  and 8 high, slack unchanged on run 019's placement), which no routed run has judged yet. The other
+  slew misses lie on nets whose routed wires are longer than the placement estimate, which the ECO's
+  electrical repair is for.
+- Timing: routed setup at SS is -161.9 ps (run 020, no ECO) against -63.2 ps after repair on placement
+  parasitics, and the placed slack with ideal clocks is -70.3 ps against the -50 ps aim. The register
+  skew of 163.7 ps is larger than the margin. Hold misses at every corner by up to 44.3 ps.
+- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps (479.5 and 163.7 ps
+  for `clk`, 203.6 and 54.6 ps for `hclk`, run 020), 19 of 21 macros fall outside their 30 to 50 ps
+  lead, sign-off's clock slew reads 152.6 ps at 122 pins, and routed clock wires are slower than the
+  tree stage's M5 estimate.
+- Static IR drop: sign-off reads 5.88% on VDD and 4.16% on VSS at the east IOTLB column (run 020)
+  where the project's estimate read 1.85% and 1.68% on the same placement, so that estimate does not
+  predict sign-off. Sign-off's solve carries 155 mW on the workload, macros included; why the two
+  differ by a factor of three is not yet read.
+- The specification's power-grid section still gives the east M7 group at x = 239.73 um; the LEF of
+  run 020 has it at 240.51 to 243.04 um.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
   in that mode (doc/integration.rst).
 - Mutants: 26 of 30 are caught, exactly at the bar; the four survivors change nothing that the
   specification states.
+- Release 1.0 is not named: the design is not signed off.
 - The items listed in [signoff/pending](signoff/pending).
 
 ## Building and testing
@@ -179,6 +178,6 @@ from the feed points), `make layout-picture PICTURE_ODB=FILE`.
 final database. `make own-checks-fault` runs each of those checks and the flow checks on the bad inputs
 that each must refuse, and `KEEP` names databases that it must take as they are. `SETUP_REPAIR=0` leaves
 setup repair out of the timing repair and ECO stages, for a trial of the later stages on a netlist that
-misses setup by far. `DROUTE_END_ITER` bounds the router's passes
+misses setup by far. `DROUTE_END_ITER` (10 by default) bounds the router's passes
 in the routing and ECO stages, `ECO_SETUP=0` keeps the ECO to hold, and `ECO_REPAIR=0` makes the ECO
 stage only report the routed database's extracted slack.
