@@ -916,20 +916,20 @@ lies on an M7 strap of its net and that the committed list matches the die.
      - horizontal groups of 5 VDD and 5 VSS straps at 0.448 pitch, centred on each pad row
      - 0.288
      - 20
-     - 635 of 2,582 (24.6%)
+     - 627 of 2,624 (23.9%)
    * - M7
      - vertical groups of 5 VDD and 5 VSS straps at 0.448 pitch, centred on each pad column
      - 0.288
      - 20
-     - 943 of 3,872 (24.4%)
+     - 959 of 3,936 (24.4%)
 
 The VDD straps form the south half of each M6 group and the west half of each M7 group. The 0.288 um
 width is the one width for which the kit has bar vias from M7 to M6. Where the north or east core edge
 lies more than half a pad pitch beyond the last pad row or column, one more group is placed midway
 between the two, so that the macros in those corners do not hang on a single group. On the present die
-these edge groups lie at y = 158.16 um on M6 and x = 239.73 um on M7. Vias from M6 to M7 use a cut
+these edge groups are centred at y = 159.50 um on M6 and x = 241.78 um on M7 (grid stage of run 019). Vias from M6 to M7 use a cut
 pitch of 0.08 um, which the V6 spacing rule needs. Straps run over the macros, which block only M1 to
-M4. The track figures are those the grid stage reports (run 004).
+M4. The track figures are those the grid stage reports (run 019).
 
 Static IR-drop estimate
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -177,7 +177,8 @@ yet been compared with it.
 
 The ECO's stop was tried again with the stage's repair at three threads in a scratch folder, with the
 database written just before its router: the same three pins stopped the router. A router started on
-that database in a fresh session was left running for the next try.
+that database in a fresh session (``detailed_route`` alone) stopped on the same pins, so the stop comes
+from the database as the ECO leaves it and not from the session's state.
 
 Own checks and views
 --------------------

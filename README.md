@@ -101,7 +101,8 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
   parasitics (374 electrical buffers, setup on 98 of 1,966 endpoints, 736 hold buffers) and then its
   router stopped in its first pass with DRT-1231 on three scan flops that the ECO had not changed
   (`u_context_cache.gen_entry[19].root_r[20]_reg/D` and two others). The stop repeats at three
-  threads. The router's pin access had found an access point for every pin, so the cause is not yet
+  threads and in a router started in a fresh session on the database written just before the ECO's
+  router. The router's pin access had found an access point for every pin, so the cause is not yet
   found, and run 020 was signed off without the ECO. Every slack, electrical and hold miss below rests
   on that.
 - Detailed routing: 17 markers after the bounded passes, all in the pending buffer's cluster of gated
@@ -124,8 +125,6 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
   where the project's estimate read 1.85% and 1.68% on the same placement, so that estimate does not
   predict sign-off. Sign-off's solve carries 155 mW on the workload, macros included; why the two
   differ by a factor of three is not yet read.
-- The specification's power-grid section still gives the east M7 group at x = 239.73 um; the LEF of
-  run 020 has it at 240.51 to 243.04 um.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
   in that mode (doc/integration.rst).
 - Mutants: 26 of 30 are caught, exactly at the bar; the four survivors change nothing that the
