@@ -177,8 +177,22 @@ yet been compared with it.
 
 The ECO's stop was tried again with the stage's repair at three threads in a scratch folder, with the
 database written just before its router: the same three pins stopped the router. A router started on
-that database in a fresh session (``detailed_route`` alone) stopped on the same pins, so the stop comes
-from the database as the ECO leaves it and not from the session's state.
+that database in a fresh session (``detailed_route`` alone) stopped on the same pins, and so did the stage's
+repair without threshold swaps (no SLVT, 742 hold buffers, 2,478 nets to route again). Last,
+``detailed_route`` alone on the unchanged routed database (``7_route.odb``, 14 threads) stopped on the
+same pins in its first pass, with the same pin-access figures as the routing stage
+(``#stdCellGenAp = 11198``, ``#stdCellPinNoAp = 0``):
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+   [ERROR DRT-1231] Pin u_context_cache.gen_entry\[19\].root_r\[20\]_reg/D does not have access point
+   [ERROR DRT-1231] Pin u_context_cache.gen_entry\[20\].root_r\[36\]_reg/SE does not have access point
+
+So the router cannot take up its own routed database in a new session, whatever the ECO changes. The
+next try runs the ECO's repair and routing in the routing stage's session, so that the router's
+incremental mode keeps the access points it routed with.
 
 Own checks and views
 --------------------

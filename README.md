@@ -100,10 +100,12 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
 - ECO: on run 020's routed database the stage repaired slew, setup and hold on the extracted
   parasitics (374 electrical buffers, setup on 98 of 1,966 endpoints, 736 hold buffers) and then its
   router stopped in its first pass with DRT-1231 on three scan flops that the ECO had not changed
-  (`u_context_cache.gen_entry[19].root_r[20]_reg/D` and two others). The stop repeats at three
-  threads and in a router started in a fresh session on the database written just before the ECO's
-  router. The router's pin access had found an access point for every pin, so the cause is not yet
-  found, and run 020 was signed off without the ECO. Every slack, electrical and hold miss below rests
+  (`u_context_cache.gen_entry[19].root_r[20]_reg/D` and two others). The stop repeats without
+  threshold swaps, and `detailed_route` started alone on the unchanged routed database (`7_route.odb`)
+  stops on the same pins, with the same pin-access figures as the routing stage. So the router cannot
+  take up its own routed database in a new session, whatever the ECO changes, and run 020 was signed
+  off without the ECO. Running the ECO's repair and routing in the routing stage's own session, as the
+  router's incremental mode expects, is the next try. Every slack, electrical and hold miss below rests
   on that.
 - Detailed routing: 17 markers after the bounded passes, all in the pending buffer's cluster of gated
   header clocks at (70.9 to 76.0, 105.3 to 119.8) um (run 020), the only region where the router
