@@ -172,8 +172,22 @@ other slew misses are spread over nets with 10 to 16 pins over each (``eg_header
 repair found 322 such nets on this database before its router stopped.
 
 The IR drop is worse than the project's estimate by a factor of three on the same placement. Sign-off's
-solve carries 155 mW with the macros' stated power; the estimate's activity and macro currents have not
-yet been compared with it.
+solve carries 155 mW and gives each macro its Liberty power plus the full-load power of the locked
+limits (5.82 mW for an IOTLB data macro, of which 2.82 mW is Liberty's), and it reads the layer
+resistances that the grid stage writes into the database, as the estimate does. The estimate gave the
+macros their Liberty power alone. With the limits' power added to each macro
+(``scripts/grid_drop.tcl``), the estimate on run 020's placement reads:
+
+.. code-block:: text
+
+   grid_drop: macros 133.3 mW with their full-load power from signoff/tsumebite_iommu.limits.toml
+   Total power      : 2.07e-01 W
+   grid_drop: VDD worst static drop 5.53% (38.7 mV) at gen_bank\[3\].u_bank.gen_way\[1\].u_tag.u_macro at (245.1500, 83.1600)
+   grid_drop: VSS worst static drop 5.11% (35.8 mV) at gen_bank\[1\].u_bank.gen_way\[1\].u_tag.u_macro at (245.1500, 35.2560)
+   Error: grid_drop.tcl, 93 grid_drop: the drop exceeds 3% on 2 nets
+
+It now fails where sign-off fails, within 0.4 points on VDD, and over-reads VSS because its cells run at
+the default activity (207 mW in all). The grid over the IOTLB block has no fix yet.
 
 The ECO's stop was tried again with the stage's repair at three threads in a scratch folder, with the
 database written just before its router: the same three pins stopped the router. A router started on

@@ -11,6 +11,27 @@ set micron [$tech getDbUnitsPerMicron]
 set out [file dirname $::env(DROP_ODB)]/reports
 file mkdir $out
 
+# Add each macro's full-load power from the locked limits to its Liberty power, because the macros'
+# Liberty views carry only part of it. Without this the estimate read 1.85% where sign-off read 5.88%.
+set limits [expr {[info exists ::env(DROP_LIMITS)] ? $::env(DROP_LIMITS) : "signoff/tsumebite_iommu.limits.toml"}]
+set channel [open $limits]
+set limit_text [read $channel]
+close $channel
+set scene [sta::cmd_scene]
+set macro_watts 0.0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp -line "^macro_mw\\.$master = (\[0-9.\]+)" $limit_text -> milliwatts]} {
+        error "grid_drop: no macro_mw for $master in $limits"
+    }
+    set liberty [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
+    set watts [expr {$liberty + $milliwatts / 1000.0}]
+    psm::set_inst_power $inst $scene $watts
+    set macro_watts [expr {$macro_watts + $watts}]
+}
+puts [format "grid_drop: macros %.1f mW with their full-load power from %s" [expr {1000 * $macro_watts}] $limits]
+
 # Use the platform's layer resistances, as the grid stage set them
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0

@@ -56,7 +56,7 @@ commit of each run.
 | `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 203.6 ps, 54.6 ps | run 020 |
 | global route overflow | 0 | 0 (M2 58.1%, M3 55.1%, M4 56.9%, M7 6.9% used) | run 019 (run 020's global route) |
 | router DRC | 0 | 17 after passes 0 to 10 (3 h 11 min on 14 threads), all in the pending buffer's gated-clock cluster | run 020 |
-| static IR drop (sign-off) | 3% | 5.88% on VDD, 4.16% on VSS, east IOTLB column; the project's estimate read 1.85% and 1.68% on the same placement | run 020 |
+| static IR drop (sign-off) | 3% | 5.88% on VDD, 4.16% on VSS, east IOTLB column; the project's estimate, with the macros' full-load power, reads 5.53% and 5.11% on the same placement | run 020 |
 | sign-off routing, lvs, drc | clean | routing 16 rule markers, one of them a short; lvs 1 short; drc 1 M2.S.6 marker in 94 of 468 windows | run 020 |
 | sign-off electrical and clocks | clean | slew at 1,294 pins at SS (worst 9.7 ns on the single tie-low cell's net), load at 1 pin; clock slew 152.6 ps at 122 pins at TT; port skew 64.3 ps at SS | run 020 |
 | sign-off structure, equiv, rtl, gatesim, crossings, sdc, power, macros | pass | every item passes | run 020 |
@@ -123,10 +123,13 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
   for `clk`, 203.6 and 54.6 ps for `hclk`, run 020), 19 of 21 macros fall outside their 30 to 50 ps
   lead, sign-off's clock slew reads 152.6 ps at 122 pins, and routed clock wires are slower than the
   tree stage's M5 estimate.
-- Static IR drop: sign-off reads 5.88% on VDD and 4.16% on VSS at the east IOTLB column (run 020)
-  where the project's estimate read 1.85% and 1.68% on the same placement, so that estimate does not
-  predict sign-off. Sign-off's solve carries 155 mW on the workload, macros included; why the two
-  differ by a factor of three is not yet read.
+- Static IR drop: sign-off reads 5.88% on VDD and 4.16% on VSS at the east IOTLB column (run 020).
+  The project's estimate (`make grid-drop`) read only 1.85% and 1.68% on the same placement, because
+  it gave the macros their Liberty power alone (2.8 mW for an IOTLB data macro) where sign-off adds the
+  full-load power of the locked limits (3.0 mW more). With that power added (`scripts/grid_drop.tcl`) it
+  reads 5.53% and 5.11% on run 020's placement (207 mW, cells at default activity) and fails, as
+  sign-off does. The worst points are the pins of the east IOTLB macros, and the grid over the IOTLB
+  block has no fix yet.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
   in that mode (doc/integration.rst).
 - Mutants: 26 of 30 are caught, exactly at the bar; the four survivors change nothing that the
