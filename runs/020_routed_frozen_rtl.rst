@@ -204,7 +204,11 @@ same pins in its first pass, with the same pin-access figures as the routing sta
    [ERROR DRT-1231] Pin u_context_cache.gen_entry\[19\].root_r\[20\]_reg/D does not have access point
    [ERROR DRT-1231] Pin u_context_cache.gen_entry\[20\].root_r\[36\]_reg/SE does not have access point
 
-So the router cannot take up its own routed database in a new session, whatever the ECO changes. The
+So the router cannot take up its own routed database in a new session, whatever the ECO changes.
+With the wires of the six nets on the three pins' flops taken off the ECO's database, the router (14
+threads) passed those pins and stopped at the end of its first pass on two others
+(``u_pending_buffer.gen_half[1].u_half.gen_entry[0].va_r[16]_reg/D`` and
+``gen_pipe[0].u_pipe.t_result_q[2]_reg/SE``), so unrouting the pins it names is no way round. The
 next try runs the ECO's repair and routing in the routing stage's session, so that the router's
 incremental mode keeps the access points it routed with.
 

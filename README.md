@@ -104,8 +104,10 @@ failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.5
   threshold swaps, and `detailed_route` started alone on the unchanged routed database (`7_route.odb`)
   stops on the same pins, with the same pin-access figures as the routing stage. So the router cannot
   take up its own routed database in a new session, whatever the ECO changes, and run 020 was signed
-  off without the ECO. Running the ECO's repair and routing in the routing stage's own session, as the
-  router's incremental mode expects, is the next try. Every slack, electrical and hold miss below rests
+  off without the ECO. Taking the wires off the nets of the three pins let the router
+  pass them, but it stopped at the end of its first pass on two other flops' pins. Running the
+  ECO's repair and routing in the routing stage's own session, as the router's incremental mode
+  expects, is the next try. Every slack, electrical and hold miss below rests
   on that.
 - Detailed routing: 17 markers after the bounded passes, all in the pending buffer's cluster of gated
   header clocks at (70.9 to 76.0, 105.3 to 119.8) um (run 020), the only region where the router
