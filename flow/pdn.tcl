@@ -98,13 +98,12 @@ foreach {layer origin low high first last} [list M6 $core_y0 $core_y0 $core_y1 $
 # Lay the M6 bands in full only where the macros of the east half draw their current, from the west edge of
 # the macros that a band crosses, or over the strip east of the last pad column where it crosses none. With
 # the pad rows' groups alone the east IOTLB column, which no pad column flanks, dropped 5.5% (run 020).
-# There a band gets a group midway to the next pad row and, east of the pad column before the last, two
+# There a band gets a group midway to the next pad row and, from the last pad column's M7 group east, two
 # more at the quarter points. West of it a pad row keeps its two middle pairs. pdngen cannot end a stripe
 # short of the core, so M6 obstructions over the bare parts cut the straps while it runs.
 set m6 [[ord::get_db_tech] findLayer M6]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set strip_x [expr {round(($last_column - $half_group - 0.5) * $micron)}]
-set column_x [expr {round(($last_column - $pad_pitch - $half_group - 0.5) * $micron)}]
 set band_obstructions {}
 
 proc macro_west {centre half {masters *} {from 0} {none ""}} {
@@ -142,17 +141,21 @@ for {set centre [expr {$first_row - $pad_pitch / 4}]} {$centre <= $last_row + $p
         continue
     }
 
-    # Add the midway and quarter groups of a band that crosses macros. The quarter groups start at the pad
-    # column before the last over the IOTLB macros, and at the last pad column over other macros east of
-    # it. Over the rest of the walk cache M6 is the only horizontal layer that the clock and the walker's
-    # buses have across the macros. With quarter groups there, the global route of run 024 took 72 extra
-    # iterations at the north-east corner, where the clock trunk reaches the east data macro's buffer.
+    # Add the midway and quarter groups of a band that crosses macros. The quarter groups start at the west
+    # edge of the last pad column's M7 group, over the IOTLB macros and over other macros east of it. Over
+    # the rest of the walk cache M6 is the only horizontal layer that the clock and the walker's buses have
+    # across the macros. With quarter groups there, the global route of run 024 took 72 extra iterations at
+    # the north-east corner, where the clock trunk reaches the east data macro's buffer. Started at the pad
+    # column before the last (x = 207.34 um), the quarter groups left M6 over the third IOTLB column nearly
+    # full, and 57 of run 028's 62 router violations lay there: at the groups' west ends and at the east pin
+    # edge of that column, whose nets climb to M6 to leave westward. Their gain there was 0.06 points of the
+    # drop estimate (run 022, trials 4 and 6).
     if {$west == $strip_x} continue
     if {$phase != $pad_pitch / 2} {
         set none [expr {round([$core xMax] + $micron)}]
         set iotlb_west [macro_west $centre $band_half $::iotlb_master 0 $none]
         if {$iotlb_west != $none} {
-            set iotlb_west [expr {max($iotlb_west, $column_x)}]
+            set iotlb_west [expr {max($iotlb_west, $strip_x)}]
         }
         set east_west [macro_west $centre $band_half * [expr {round($last_column * $micron)}] $none]
         if {$east_west != $none} {
