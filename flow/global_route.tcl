@@ -61,8 +61,14 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
+# Slew and load are repaired with a margin of a fifth, on the global routes and again after the timing
+# repairs. On run 028 the routed database had 1,010 pins over the slew limit at SS. A global route of its
+# repaired database read 772 pins over the limit, 570 of them among the routed ones (the hold repair's delay
+# cells and setup repair's changes came after the stage's only repair_design), and 1,719 pins over 80% of
+# the limit, 893 of them among the routed ones.
+set drv_margin 20
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE)
 repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 3 -max_iterations 150 -skip_last_gasp -verbose
@@ -76,6 +82,12 @@ if {$hold_capped && ![string match {*RSZ-0060*} $hold_error]} {
 }
 if {$hold_capped} {
     puts $channel "hold repair stopped: $hold_error"
+}
+tee -variable drv_log "repair_design -slew_margin $drv_margin -cap_margin $drv_margin"
+foreach {pattern label} {{RSZ-0038\] Inserted (\d+) buffers} buffers {RSZ-0039\] Resized (\d+)} resized} {
+    if {[regexp $pattern $drv_log -> count]} {
+        puts $channel "repair_design after the timing repairs: $label $count"
+    }
 }
 
 # Legalize the new cells and route their nets
