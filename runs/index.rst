@@ -311,3 +311,14 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - as run 025
      - slew over the limit at 646 pins (1,156 routed); not signed off
      - `029 <029_threshold_swap_eco.rst>`_
+   * - 030
+     - 2a5bf71 (branch ``g1``; grid 66287c2)
+     - grid with the M6 quarter groups off the third IOTLB column, global route with a second slew
+       repair, detailed route (bounded at pass 10)
+     - -136.7 at the global routes, -52.6 after their repair
+     - -49.5 at the global routes, -8.5 after their repair
+     - +10.2 at SS, +2.2 at FF after the global-route repair
+     - 0 after 4 extra iterations
+     - 17 router markers, none over the third IOTLB column; no short
+     - 101,920 placed cells after the global-route stage
+     - `030 <030_grid_m6_iotlb.rst>`_

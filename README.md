@@ -51,6 +51,18 @@ and none in the header-gate cluster, and sign-off reads 19 shorts (9), so routin
 reads 65.9 ps at SS (60.1 ps), and the final database holds 103,650 placed cells, 750 over the margin
 of the planned size ([runs/028](runs/028_tree_buffers_routed.rst)).
 
+**Run 030** (branch `g1`, commit 2a5bf71 for every stage up to routing) moves the grid's M6 quarter
+groups off the third IOTLB column, where run 028's router had left 57 of its 62 violations and sign-off
+all 19 shorts, so that they start at the last pad column's M7 group (commit 66287c2; drop estimate 2.83%
+on VDD against 2.73% on run 028's placement), and repairs slew and load a second time in the global-route
+stage with a 20% margin (commit 2a5bf71). Its placement and tree are those of run 028. Its global route
+took 4 extra iterations (9) and its repair left setup at -52.6 ps at SS (-125.9 ps) and hold at +2.2 ps
+at FF (-15.4 ps), with 101,920 placed cells, inside the planned size's margin. The router left **17
+violations** after its pass 10 (62), none of them over the third IOTLB column and no short, in 4 h 23 min
+beside CI and trials. The second slew repair buffered almost nothing: the resizer judges those nets
+repaired on their global routes, and only a length bound buffers them (scratch trial, not in the flow).
+Its whole sign-off is not on record at this commit ([runs/030](runs/030_grid_m6_iotlb.rst)).
+
 **Since the release**, the flow has a threshold swap ECO on the routed database (stage `8_1_vt`,
 `flow/eco_vt.tcl`, run 029). The kit's LVT and SLVT cells share their outline and pins, so the stage
 swaps the cells of the failing setup paths and the drivers of the pins over the slew limit to SLVT
@@ -178,8 +190,26 @@ is in [signoff/pending](signoff/pending) with its figure and the attempts made.
   endpoints), clock slew and port skew, slew (607 pins at SS) and load (2 pins), the clock report's
   targets, and the planned size's margin (103,650 placed cells against at most 102,900). Every short
   and all but five of the router's violations lie over the IOTLB macros of banks 2 and 3 under the
-  grid's M6 quarter groups, and none in the header-gate cluster. The next fix is a thinner M6 there,
-  judged at global route with the drop estimate held under 3%.
+  grid's M6 quarter groups, and none in the header-gate cluster. Run 030 takes the quarter groups off that
+  column (drop estimate 2.83%), and its router leaves 17 violations, none there and no short; its
+  sign-off is not on record at this commit.
+- Slew after routing: the global-route stage's repair_design, with or without a margin, judges the long
+  nets that routing takes over the limit as repaired on their global routes and inserts almost no buffer
+  (run 030: 2 buffers for 323 and 294 violations). A length bound (`-max_wire_length 100`) buffered them
+  on run 030's tree in a scratch trial (788 buffers, 14 pins left over the limits on the global routes,
+  setup after repair -85.0 ps against -52.6 ps); it is not in the flow. Some of these nets are scan
+  connections that the chain order takes across the die (a context-cache register's output to IOTLB bank
+  3's scan input, 111 um).
+- Setup's worst path in run 028 ends at the bank 3 way 0 tag macro, whose clock arrives 172 ps before
+  the launching register's (307.2 against 478.9 ps at SS). The tree stage's report gives every tag
+  macro a lead of 106 to 115 ps over its registers, against the 30 to 50 ps it aims at (the same report in run
+  030). The stage moved 8 of 10 late macros one stage up; whether the tag macros were among them was not
+  read. Not yet changed.
+- Routing an ECO on the routed database in a new session is as slow as a first routing: the router's source
+  skips routed nets in its first three passes, but in the trial its first pass still worked through every
+  region of the die, and a scratch
+  trial on run 028's database (175 buffers from repair_design) stopped at 20% of its first pass, after 9
+  minutes on 6 threads, with DRT-1231 on a pin of an untouched net.
 
 - Detailed routing and LVS: the router stopped at its bounded pass 10 with 27 violations, and sign-off
   reads 9 shorts in routing and 5 in lvs. Seventeen of the router's violations lie on M6 and M4 over the
