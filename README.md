@@ -300,7 +300,8 @@ the runs `response_match` and `replay_turns`) passed every step in 2,176 s at `T
 025's 13-thread routing. A clean clone of commit 89f99bf passed every step in 1,142 s at `THREADS=8`, beside run 025's
 views. A clean clone of commit c226862 (with the threshold swap stage) passed every step in
 1,570 s at `THREADS=4`, beside run 028's 13-thread routing. A clean clone of commit 64c5f2e (run 028's record) passed every step
-in 1,325 s at `THREADS=12`.
+in 1,325 s at `THREADS=12`. A clean clone of commit 9522523 (run 030's grid and global-route stage)
+passed every step in 3,413 s at `THREADS=2`, beside run 030's 13-thread routing.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
