@@ -148,3 +148,79 @@ after pass 10 include no short:
    Recheck M1, M2 (3)     net24182                                   (107.4, 35.8)
 
 None lies over the third IOTLB column, where run 028 had 57, and one lies at an IOTLB macro edge.
+
+Routed timing and the threshold swap
+------------------------------------
+
+On the extracted routed database (routing stage's report, ``ECO_REPAIR=0``), and after the threshold
+swap (stage ``8_1_vt``, 1,045 s; its figures of record from a new session):
+
+.. code-block:: text
+
+   slow  before: setup WNS    -70.5 ps  TNS   -14134.0 ps  hold WNS     13.7 ps
+   fast  before: setup WNS    170.2 ps  TNS        0.0 ps  hold WNS     -5.7 ps
+   slew over the limit at 691 pins
+   pass 1: 775 failing endpoints, 3988 swaps, SLVT 7281 of 107737
+   pass 2: 8 failing endpoints, 0 swaps, SLVT 7281 of 107737
+   slew pass 1: 186 drivers of pins over the limit, 182 swaps, SLVT 7463 of 107737
+   slew pass 2: 91 drivers of pins over the limit, 0 swaps, SLVT 7463 of 107737
+   swaps 4170, kept for hold 4, SLVT 7463 of 107737
+   slow  after: setup WNS    -13.4 ps  TNS      -70.0 ps  hold WNS     13.7 ps
+   fast  after: setup WNS    172.0 ps  TNS        0.0 ps  hold WNS     -5.7 ps
+   slew over the limit at 285 pins
+
+Against run 028 (routed -122.0 ps, TNS -72.97 ns; after the swap -63.9 ps, TNS -0.36 ns, 615 slew
+pins), setup and slew are better, but hold at FF misses by 5.7 ps on the routed wires (run 028: +0.5
+ps), where the global routes' repair had left +2.2 ps against its 10 ps margin. No stage repairs hold
+after routing, and the swap only keeps cells with little hold slack as they are.
+
+Sign-off, in part
+-----------------
+
+The whole sign-off (about 92 minutes, most of it the routing check) did not fit the working session
+after the 4 h 23 min route, so sign-off ran four of its checks on the final database, in the same
+checkout, as a run that is no sign-off and writes no record (``signoff run signoff/tsumebite_iommu.toml
+-j 15 --only lvs,slack,electrical,ir --out ...``). runs/signoff.csv and signoff/pending stay those of
+run 028. Its lines:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1444 s
+   FAIL  electrical   7 of 13 items passed, 1915 s
+           fail slew/func/SS: 285 pins over; worst u_fault_park.gen_slot[5].stream_q[11]_reg/SI 0.5524 ns (at most 0.32), ...
+           fail slew/func/TT: 12 pins over; ...
+           fail slew/func/FF: 2 pins over; ...
+           (the same three in shift mode)
+   FAIL  slack        33 of 36 items passed, 1922 s
+           fail setup/func/SS: -0.028572 ns (at least 0), prq_ready to u_fault_park.slot_state[2][1]_reg/D; 16 of 42228 endpoints miss, by 0.2409 ns in all
+           fail hold/func/FF: -0.005685 ns (at least 0), u_context_cache.write_root_q[2]_reg/QN to u_context_cache.gen_entry[1].root_r[2]_reg/D; 3 of 42134 endpoints miss, by 0.008044 ns in all
+           fail hold/shift/FF: the same path, 3 of 42135 endpoints
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 028 (whole sign-off)
+     - run 030 (lvs, slack, electrical, ir)
+   * - lvs
+     - 6 shorts
+     - passes, 7 of 7 items
+   * - setup at SS
+     - -63.9 ps, 20 endpoints, TNS -0.41 ns
+     - -28.6 ps, 16 endpoints, TNS -0.24 ns
+   * - hold at FF
+     - +0.5 ps
+     - -5.7 ps, 3 endpoints
+   * - slew at SS / TT / FF, load
+     - 607 / 130 / 118 pins, 2 pins
+     - 285 / 12 / 2 pins, none
+   * - router violations after pass 10
+     - 62, 57 over the IOTLB macros
+     - 17, 1 at an IOTLB macro edge, none over the third column
+
+The project's own checks on the final database: the floorplan check passes all 13 of its items
+(``make final-floorplan``), with 101,920 placed cells inside the planned size's margin and 7,463 of them
+(7.3%) SLVT. The clock report (``make clock-report``) still fails: ``clk`` insertion 456.9 ps and register
+skew 136.7 ps at SS (run 028: 482.7 and 158.4), ``hclk`` 202.2 and 54.1 ps. The tree is run 028's; the
+lower figures come from the routed wires. Sign-off's routing, drc, clocks and the rest were not run on
+this database. The layout pictures in runs/ are this database's.

@@ -8,9 +8,9 @@ page request goes out, and is retried in arrival order when the page response ar
 level, `tsumebite_iommu`, in SystemVerilog, laid out on ASAP7 with M8 and M9 removed at 1.0 GHz, with
 21 SRAM macros.
 
-![Placement of run 025: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
+![Placement of run 030: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
 
-The picture shows the routed database of run 025 (release 1.0), and [runs/layout_routed.png](runs/layout_routed.png) shows its
+The picture shows the final database of run 030 (after release 1.0, whose database is run 025's), and [runs/layout_routed.png](runs/layout_routed.png) shows its
 signal wires by layer. You can draw both for any routed database with `make layout-picture PICTURE_ODB=FILE`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level contract
@@ -61,7 +61,13 @@ at FF (-15.4 ps), with 101,920 placed cells, inside the planned size's margin. T
 violations** after its pass 10 (62), none of them over the third IOTLB column and no short, in 4 h 23 min
 beside CI and trials. The second slew repair buffered almost nothing: the resizer judges those nets
 repaired on their global routes, and only a length bound buffers them (scratch trial, not in the flow).
-Its whole sign-off is not on record at this commit ([runs/030](runs/030_grid_m6_iotlb.rst)).
+After the threshold swap, sign-off ran four of its checks on the final database (`--only
+lvs,slack,electrical,ir`, which is no sign-off and writes no record): **lvs passes** (run 028: 6
+shorts), setup at SS misses by 28.6 ps at 16 endpoints (63.9 ps at 20), hold at FF by 5.7 ps at 3
+endpoints (run 028: met), slew at 285 pins at SS, 12 at TT and 2 at FF (607, 130, 118), and load
+passes (2 pins). The floorplan check passes all 13 items, with 101,920 placed cells. The whole
+sign-off did not fit the session and was not run, so runs/signoff.csv and signoff/pending stay run
+028's ([runs/030](runs/030_grid_m6_iotlb.rst)).
 
 **Since the release**, the flow has a threshold swap ECO on the routed database (stage `8_1_vt`,
 `flow/eco_vt.tcl`, run 029). The kit's LVT and SLVT cells share their outline and pins, so the stage
@@ -191,8 +197,10 @@ is in [signoff/pending](signoff/pending) with its figure and the attempts made.
   targets, and the planned size's margin (103,650 placed cells against at most 102,900). Every short
   and all but five of the router's violations lie over the IOTLB macros of banks 2 and 3 under the
   grid's M6 quarter groups, and none in the header-gate cluster. Run 030 takes the quarter groups off that
-  column (drop estimate 2.83%), and its router leaves 17 violations, none there and no short; its
-  sign-off is not on record at this commit.
+  column (drop estimate 2.83%), and its router leaves 17 violations, none there and no short, and lvs
+  passes; its other misses are setup at SS (-28.6 ps, 16 endpoints), hold at FF (-5.7 ps, 3 endpoints,
+  no hold repair after routing) and slew (285 pins at SS). Its routing, drc, clocks and other checks were
+  not run, and the clock report still fails (`clk` register skew 136.7 ps at SS).
 - Slew after routing: the global-route stage's repair_design, with or without a margin, judges the long
   nets that routing takes over the limit as repaired on their global routes and inserts almost no buffer
   (run 030: 2 buffers for 323 and 294 violations). A length bound (`-max_wire_length 100`) buffered them
