@@ -309,7 +309,9 @@ the runs `response_match` and `replay_turns`) passed every step in 2,176 s at `T
 views. A clean clone of commit c226862 (with the threshold swap stage) passed every step in
 1,570 s at `THREADS=4`, beside run 028's 13-thread routing. A clean clone of commit 64c5f2e (run 028's record) passed every step
 in 1,325 s at `THREADS=12`. A clean clone of commit 9522523 (run 030's grid and global-route stage)
-passed every step in 3,413 s at `THREADS=2`, beside run 030's 13-thread routing.
+passed every step in 3,413 s at `THREADS=2`, beside run 030's 13-thread routing. A clean clone of commit b7da62a
+passed every step in 3,453 s at `THREADS=2`, beside run 030's last stages and partial sign-off; later
+commits change only the README, the run records and the layout pictures.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
