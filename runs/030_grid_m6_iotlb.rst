@@ -195,6 +195,10 @@ run 028. Its lines:
            fail setup/func/SS: -0.028572 ns (at least 0), prq_ready to u_fault_park.slot_state[2][1]_reg/D; 16 of 42228 endpoints miss, by 0.2409 ns in all
            fail hold/func/FF: -0.005685 ns (at least 0), u_context_cache.write_root_q[2]_reg/QN to u_context_cache.gen_entry[1].root_r[2]_reg/D; 3 of 42134 endpoints miss, by 0.008044 ns in all
            fail hold/shift/FF: the same path, 3 of 42135 endpoints
+   PASS  ir           2 of 2 items passed, 2887 s
+           drop/VDD 2.8304 % (at most 3), 19.8 mV at gen_bank[1].u_bank.gen_way[1].u_data.u_macro (245.15, 11.88)
+           drop/VSS 2.0069 % (at most 3), 14 mV at gen_bank[1].u_bank.gen_way[1].u_tag.u_macro (245.15, 35.256)
+   SIGNOFF FAIL tsumebite_iommu (not signed off): 2 passed; failed: slack, electrical; not run: (every other check)
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +218,9 @@ run 028. Its lines:
    * - slew at SS / TT / FF, load
      - 607 / 130 / 118 pins, 2 pins
      - 285 / 12 / 2 pins, none
+   * - static drop VDD / VSS
+     - 2.52% / 1.97%
+     - 2.83% / 2.01%, 0.17 points under the limit on VDD
    * - router violations after pass 10
      - 62, 57 over the IOTLB macros
      - 17, 1 at an IOTLB macro edge, none over the third column

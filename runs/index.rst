@@ -321,5 +321,5 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 0 after 4 extra iterations
      - 17 router markers, none over the third IOTLB column; no short; sign-off's lvs passes
      - 101,920 placed cells; after the threshold swap sign-off reads setup -28.6 ps at SS (16
-       endpoints), hold -5.7 ps at FF (3), slew at 285 pins at SS (lvs, slack, electrical and ir only)
+       endpoints), hold -5.7 ps at FF (3), slew at 285 pins at SS, drop 2.83% on VDD (lvs, slack, electrical and ir only)
      - `030 <030_grid_m6_iotlb.rst>`_

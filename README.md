@@ -64,8 +64,8 @@ repaired on their global routes, and only a length bound buffers them (scratch t
 After the threshold swap, sign-off ran four of its checks on the final database (`--only
 lvs,slack,electrical,ir`, which is no sign-off and writes no record): **lvs passes** (run 028: 6
 shorts), setup at SS misses by 28.6 ps at 16 endpoints (63.9 ps at 20), hold at FF by 5.7 ps at 3
-endpoints (run 028: met), slew at 285 pins at SS, 12 at TT and 2 at FF (607, 130, 118), and load
-passes (2 pins). The floorplan check passes all 13 items, with 101,920 placed cells. The whole
+endpoints (run 028: met), slew at 285 pins at SS, 12 at TT and 2 at FF (607, 130, 118), load
+passes (2 pins), and the static drop passes at 2.83% on VDD and 2.01% on VSS (2.52%, 1.97%). The floorplan check passes all 13 items, with 101,920 placed cells. The whole
 sign-off did not fit the session and was not run, so runs/signoff.csv and signoff/pending stay run
 028's ([runs/030](runs/030_grid_m6_iotlb.rst)).
 
