@@ -402,9 +402,15 @@ Page response message
      - reserved, ignored
 
 A response matches when its group index names a slot whose page request has been sent and not yet
-answered, and its RID, PV and PASID equal the slot's. ``prs_ready`` is high whenever the unit is out of
-reset and its response register is empty, so a response is taken within two cycles. A response that
-matches no slot is dropped and counted.
+answered, and its RID, PV and PASID equal the slot's. A request counts as sent from the cycle of its
+handshake, so a response taken in that cycle or later can match it, and one taken earlier is unmatched.
+``prs_ready`` is high whenever the unit is out of reset and its response register is empty, so a
+response is taken within two cycles. A response that matches no slot is dropped and counted.
+
+A response carries no tag of its request, so you must not send a second response for one page request.
+Once the slot has sent a new page request of the same stream, for example for another page that a
+replay faults on, a repeated response matches that new request. A repeated success then retries a page
+that was never fixed, and the write faults again and leaves with status faulted.
 
 Page fault handling
 -------------------
@@ -585,8 +591,9 @@ Where requests meet
      - see Invalidation
    * - a page response and its own page request
      - a response before the request's handshake is unmatched
-   * - two responses for one slot
-     - the first matches; the second is unmatched
+   * - two responses for one page request
+     - the first matches. The second is unmatched, unless the slot has sent a new page request of the
+       same stream by then, which it then matches (see Page response message)
    * - nine streams faulting
      - the ninth keeps its writes inside until a slot frees
    * - several slots replaying at once
