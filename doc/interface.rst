@@ -451,7 +451,7 @@ registers are ignored, with an OKAY response.
      - ``CTRL``
      - RW
      - 0
-     - 0: enable
+     - 0: enable. While it is 0 the root ports take no write, and writes already taken still leave.
    * - 0x004
      - ``STATUS``
      - RO
@@ -472,7 +472,8 @@ registers are ignored, with an OKAY response.
      - ``INV_CMD``
      - WO
      -
-     - 1:0: type (0 all, 1 context, 2 ASID, 3 ASID and page); a write starts the invalidation
+     - 1:0: type (0 all, 1 context, 2 ASID, 3 ASID and page). A write starts the invalidation, and a
+       read returns 0.
    * - 0x014
      - ``INV_RID``
      - RW
@@ -482,7 +483,7 @@ registers are ignored, with an OKAY response.
      - ``INV_PASID``
      - RW
      - 0
-     - 19:0: PASID
+     - 19:0: PASID, ignored and taken as zero when ``INV_RID`` bit 16 (PV) is 0
    * - 0x01C
      - ``INV_ASID``
      - RW
@@ -531,7 +532,8 @@ five counters has come back from the core domain.
 
 An access gets an ERROR response (two cycles, ``ahb_hresp`` high) when ``ahb_hsize`` is not 2, when
 address bits 1:0 are not zero, when it reads a counter or writes ``INV_CMD`` while the core domain is in
-reset, or when it writes ``INV_CMD`` while an invalidation is busy.
+reset, or when it writes ``INV_CMD`` while an invalidation is busy. An access that gets an ERROR
+response has no effect.
 
 Invalidation
 ------------
