@@ -620,7 +620,9 @@ root-port ready outputs stay low until that has ended and the AHB side has sent 
 with the enable set. The link partners on ``clk`` (root ports, fabric, AXI4 interconnect, message block)
 are reset with it, so no transfer is outstanding across it. While it is asserted, AHB accesses that need
 the core domain (counter reads, ``INV_CMD`` writes) get an ERROR response, and other accesses complete
-normally.
+normally. Its end reaches the AHB side within 4 ``clk`` and 3 ``hclk`` cycles (16 ns), and from then on
+counter reads and ``INV_CMD`` writes complete normally, during the tag sweep as well. Such an
+invalidation starts when the sweep has ended.
 
 ``ahb_hresetn`` is synchronous to ``hclk`` and resets the AHB registers directly, so the first transfer
 after it is answered. While it is asserted the core keeps translating with the configuration it holds,

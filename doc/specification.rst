@@ -510,7 +510,7 @@ Crossings
      - both
      - four-phase, the ``clk`` side copies all five counters into a snapshot register before it
        acknowledges
-   * - core alive (out of reset and sweep done)
+   * - core alive (set in the first ``clk`` cycle after the core reset, without waiting for the tag sweep)
      - ``clk`` to ``hclk``
      - level on ``sync_2ff``
    * - ``ahb_hresetn``
@@ -557,8 +557,10 @@ AXI4 interconnect, message block), so that no transfer is outstanding across it.
 the pin and passes ``reset_sync`` in the ``clk`` domain. ``test_mode`` selects the raw pin in place of
 the synchronizer output. ``ahb_hresetn`` is synchronous to ``hclk`` and is used directly as the reset of
 the ``hclk`` domain, timed as an AHB input. Each side sees the reset of the other through a
-``sync_2ff`` and abandons any handshake in progress. The synchronizers of each domain are reset with it
-and sample their inputs afresh when it ends.
+``sync_2ff`` and abandons any handshake in progress. The ``clk`` synchronizers are reset with ``rst_n``
+and sample their inputs afresh when it ends. The ``hclk`` synchronizers have no reset and keep following
+the core through ``ahb_hresetn``, so that an acknowledge still high from before that reset is never
+taken for a new one.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
