@@ -282,7 +282,9 @@ Translated link ``i`` carries the writes of root port ``i``.
 A write gets status faulted when address bits 63:48 are not zero, when its context entry is not present
 or has a reserved bit set, when a page response refuses its page, or when its replay faults again on the
 page that was requested. It gets status bus error when a read of its context entry or of one of its
-table entries returns an error response. Neither of these sends a page request.
+table entries returns an error response. Neither of these sends a page request. When the status is
+faulted or bus error, the domain and ASID fields each hold either the context's value or 0. This also
+holds for a write whose address bits 63:48 are set, which fetches no context.
 
 Context table and page tables
 -----------------------------
@@ -346,7 +348,9 @@ and 1. Level 4's table is the context's table root.
      - reserved, zero
 
 An entry at level 1 is always a leaf. A walk ends in a translation fault when an entry is not present,
-when a reserved bit is set, or when the leaf does not permit writes.
+when a reserved bit is set, or when the leaf does not permit writes. An entry that is not present faults
+with reason 0 whatever its other bits. Otherwise a reserved bit set (reason 2) comes before a missing
+write permission (reason 1).
 
 Page request message
 --------------------
