@@ -430,6 +430,10 @@ faults on another page stays parked with the writes behind it, and a new page re
 page with the same group index. A retry that faults through a walk that began before the response is
 retried once more with a new walk. The stream leaves its slot after its last parked write has left.
 
+After you give a page write permission, invalidate it (ASID and page) before you answer success. The
+walk cache can hold a 2 MB or 1 GB leaf without write permission, and the retry would otherwise fault
+again on that leaf and leave with status faulted.
+
 On an invalid-request or failure response, every parked write of the stream leaves with status faulted,
 including writes of the stream that are parked before the slot is freed.
 
@@ -563,7 +567,9 @@ has completed.
 When ``STATUS`` bit 2 reads 0 after the invalidation, no write leaves the unit afterwards with a context or
 translation that was cached, or read from memory, before the invalidation began. Writes that are parked,
 or wait for a slot, or have not passed the first pipeline stage are looked up afresh when they proceed,
-so they never hold up completion.
+so they never hold up completion. A page request sent after the invalidation has completed can
+therefore still carry the domain, ASID, reason and level of a walk that began before it. Resolve the
+fault against the stream's context as it stands.
 
 Where requests meet
 -------------------
