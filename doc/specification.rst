@@ -145,7 +145,9 @@ then level 4, each probe one read of the walk cache. It fetches the remaining en
 8-byte read per level (``ARLEN`` 0), at the table address plus the level's index times 8. The indices
 are VA[47:39], VA[38:30], VA[29:21] and VA[20:12] for levels 4 to 1. A context fetch is one two-beat
 burst (``ARLEN`` 1) at ``CTX_BASE + {RID, PV, PASID} * 16``. Each walk entry has at most one read
-outstanding, and beats of different IDs may interleave.
+outstanding, and beats of different IDs may interleave. A walk or context fetch runs to its end even
+when every write that waited on it has since been parked or has left the unit, so memory can be read for
+writes that no longer wait on it.
 
 A clear present bit, a reserved bit set, or a leaf without write permission ends the walk in a
 translation fault. An AXI error response ends it in a bus error, and its writes leave with status bus
