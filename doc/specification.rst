@@ -738,9 +738,9 @@ which gives the floor of 12 for any placed count above 55,600.
 
 The planned size is 98,000 placed cells with a margin of 5% either way (93,100 to 102,900 cells). The
 floorplan check holds to this figure the placed count of a database with its clock tree, or the trial
-count of a placed one, and it counts every cell but macros, well taps, fill and decaps. The sign-off
-limit of 100,000 cells stays in force as well, so a count above it fails sign-off even within the
-margin.
+count of a placed one, and it counts every cell but macros, well taps, fill and decaps. It is the only
+check on the placed count. Sign-off's size check reads the synthesized netlist alone and bounds it at
+1.5 times the 100,000 cells of the sign-off limits, 150,000 cells.
 
 Floorplan
 ---------
