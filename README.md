@@ -131,7 +131,7 @@ row says otherwise.
 | sign-off electrical and clocks | clean | slew at 1,156 pins at SS (worst 0.74 ns), 203 at TT, 78 at FF; load at 3 pins (48.3 fF against 46.1); clock slew 246.9 ps at 82 pins at TT; port skew 60.1 ps at SS, 52.5 at TT, 50.8 at FF | run 025 | slew at 607 pins at SS, 130 at TT, 118 at FF; load at 2 pins (50.7 fF); clock slew 161.8 ps at 49 pins at TT; port skew 65.9 ps at SS, 57.6 at TT, 54.3 at FF |
 | sign-off structure, design, equiv, rtl, gatesim, crossings, sdc, power, macros, grid, placement, parasitics, corners, ir, drc | pass | every item passes | run 025 | every item passes |
 | power at TT on the workload (sign-off) | | 155.2 mW (macros 133.3 mW) | run 025 | 155.6 mW (macros 133.3 mW) |
-| own checks on the final database | pass | floorplan targets 13 of 13 (SLVT share, pin edges, routing layers, outline, utilization, placed cells), GDS layers, four-state reset, scan shift 16 of 16 chains, bench figures, merge check pass; the clock report fails (above) | run 025 | floorplan targets 12 of 13 (placed cells over the margin), GDS layers, four-state reset, scan shift 16 of 16 chains, bench figures, merge check pass; the clock report fails |
+| own checks on the final database and the RTL | pass | on the final database, floorplan targets 13 of 13 (SLVT share, pin edges, routing layers, outline, utilization, placed cells), GDS layers and scan shift 16 of 16 chains pass, and the clock report fails (above); on the RTL, the four-state reset simulation, bench figures and merge check pass | run 025 | on the final database, floorplan targets 12 of 13 (placed cells over the margin), GDS layers and scan shift 16 of 16 chains pass, and the clock report fails; on the RTL, the four-state reset simulation, bench figures and merge check pass |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
 
