@@ -412,7 +412,7 @@ Page fault handling
 When a walk ends in a translation fault, every stream with a write waiting on that walk for the failing
 entry's region takes a slot of its own. All writes of such a stream that are inside the unit, older and
 younger, move to the descriptor store in arrival order, and one page request goes out for the slot.
-Later writes of the stream are parked behind them.
+Later writes of the stream are parked behind them until the page response is taken.
 
 On a success response the parked writes are retried in arrival order. Each retry is looked up afresh,
 context included. A retry that faults again on the requested page leaves with status faulted. One that
@@ -420,8 +420,15 @@ faults on another page stays parked with the writes behind it, and a new page re
 page with the same group index. A retry that faults through a walk that began before the response is
 retried once more with a new walk. The stream leaves its slot after its last parked write has left.
 
-On an invalid-request or failure response, every parked write of the stream leaves with status faulted,
-including writes of the stream that are parked before the slot is freed.
+On an invalid-request or failure response, every parked write of the stream leaves with status faulted.
+
+From each response on, the next write of the stream waits in the ingress registers of its root port,
+and writes of other streams behind it on that port wait with it. It goes on when the stream has left
+its slot, and is then looked up as usual, or when a retry sends a new page request, and is then parked.
+The parked list therefore only shrinks after a response, and the port runs at its full rate again once
+the list has left. Of the writes that a port accepted before the response, at most the two youngest
+can still be in its ingress registers. Every other write of the stream that is inside the unit when the
+response is taken is parked.
 
 A stream that needs a slot while all eight are held keeps its writes waiting inside the unit until a slot
 frees.

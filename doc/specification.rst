@@ -78,7 +78,8 @@ port already in B, R and T:
 * one egress credit (the queue entries plus the writes heading for egress stay below the queue depth of
   4 plus the output register).
 
-A write therefore never waits in T for space, and a full structure stalls its port at ingress. Stage B
+A write therefore never waits in T for space, and a full structure stalls its port at ingress. A new
+write also stays in I while the slot of its stream replays (see Parking and replay). Stage B
 is taken, in this order, by a re-lookup from the pending buffer, a replay, and then the new write from
 I. A re-lookup and a replay each wait one cycle in a register of their port before they take B.
 Stages B, R and T stall only for a bank conflict in B, for a fill or sweep step that takes the bank in
@@ -243,8 +244,8 @@ granted entry follows the stream's links back to its oldest entry, one per cycle
 cycle the slot is requested, so that no older write leaves as the slot is granted. They keep no
 translation and no context. One page request goes out for the slot, whose number is the group index,
 and the slot records the page it asked for. Later writes of a parked stream are parked behind the
-others. If all 8 slots are busy, the stream's entries go to ``SLOT_WAIT`` and ask again when a slot
-frees.
+others until the slot takes its response. If all 8 slots are busy, the stream's entries go to
+``SLOT_WAIT`` and ask again when a slot frees.
 
 Each descriptor is one 128-bit word of the ``fakeram_256x128`` macro, with the header fields and the
 index of the next entry of its list (bits 120:113). A write whose address bits 63:48 are not zero
@@ -284,9 +285,18 @@ Every walk in flight when any success response is accepted is marked pre-respons
 before the response may have read the old table, so its fault does not count against the replay.
 
 On a failure or invalid-request response, every parked write of the stream is replayed with the forced
-status faulted, including writes appended before the slot frees. A slot is free once its list is empty
-and no entry of its stream is left in the pending buffer or in B, R and T. A response matches only a
-slot in ``WAIT_RESPONSE`` with an equal RID, PV and PASID. Any other response is dropped and counted.
+status faulted. A response matches only a slot in ``WAIT_RESPONSE`` with an equal RID, PV and PASID.
+Any other response is dropped and counted.
+
+A slot takes no new write while it replays, that is from its response until it is free or sends a new
+page request. Stage I holds a new write whose stream matches such a slot, and the writes behind it in
+the ingress registers of that port wait with it. Replays do not pass through the ingress registers, so
+they go on. Writes of the stream that entered B before the slot took its response still reach T and
+are appended, and the list only shrinks after them, so the slot frees once the writes parked before
+its response have been replayed. A slot is free once its list is empty and no entry of its stream is
+left in the pending buffer or in T. The held write then enters B and is looked up as any other. The
+compare in I runs from the ingress register and the slot registers, so it adds nothing to the late
+stall or to the page request handshake.
 
 Invalidation
 ~~~~~~~~~~~~

@@ -28,6 +28,7 @@ module fault_park
   input  logic [SLOTS-1:0]              slot_pb_pending,
 
   output logic [SLOTS-1:0]              slot_busy,
+  output logic [SLOTS-1:0]              slot_replaying,
   output logic [SLOTS*38-1:0]           slot_stream,
   output logic [INDEX_BITS:0]           store_free,
   output logic                          prs_success,
@@ -183,6 +184,8 @@ module fault_park
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       slot_busy[k] = slot_state[k] != SLOT_FREE;
+      slot_replaying[k] = slot_state[k] == SLOT_REPLAY || slot_state[k] == SLOT_REPLAY_BUSY
+                          || slot_state[k] == SLOT_WAIT_WALK;
       slot_empty[k] = slot_head[k] == slot_tail[k];
       slot_stream[k*STREAM_BITS +: STREAM_BITS] = slot_stream_id[k];
       send_request[k] = slot_state[k] == SLOT_SEND;

@@ -110,6 +110,7 @@ module translate_pipe
 
   // Parked streams and replay outcome
   input  logic [SLOTS-1:0]            slot_busy,
+  input  logic [SLOTS-1:0]            slot_replaying,
   input  logic [SLOTS*38-1:0]         slot_stream,
   input  logic                        slot_req_grant,
   input  logic [2:0]                  slot_req_index,
@@ -195,6 +196,7 @@ module translate_pipe
   logic    credit_ok;
   logic    admit_new;
   logic    admit_replay;
+  logic    in_slot_hold;
   logic    b_load;
   stage_t  i_base;
   stage_t  i_stage;
@@ -332,6 +334,19 @@ module translate_pipe
     i_stage.lookup = ctx_hit && i_base.force_status == FORCE_NONE;
   end
 
+  // Hold the ingress head while the slot of its stream replays
+  // A replaying slot takes no new write, so its list only shrinks and the slot frees. Writes already
+  // past I still park. The compare runs from flops, ahead of the late stall.
+  always_comb begin
+    logic [37:0] in_stream;
+    in_stream = {PORT, in_header[REQ_RID_MSB:REQ_RID_LSB], in_header[REQ_PV],
+                 in_header[REQ_PV] ? in_header[REQ_PASID_MSB:REQ_PASID_LSB] : 20'd0};
+    in_slot_hold = 1'b0;
+    for (int k = 0; k < SLOTS; k++)
+      if (slot_replaying[k] && slot_stream[38*k +: 38] == in_stream)
+        in_slot_hold = 1'b1;
+  end
+
   // Move stages B, R and T
   // T holds only for a miss without a free walk entry, and that hold reaches back to stage I in
   // the same cycle. R keeps its lookup result in the hold register meanwhile.
@@ -345,7 +360,7 @@ module translate_pipe
     rl_taken = rl_valid && (!rl_held_q || b_accept);
     admit_replay = replay_held_q && b_accept && !rl_held_q && credit_ok && !ctx_blocked;
     admit_new = !replay_held_q && in_valid && b_accept && !rl_held_q && credit_ok && pb_room_q && desc_room_q
-                && !ctx_blocked;
+                && !ctx_blocked && !in_slot_hold;
     in_pop = admit_new;
     b_load = rl_enter || admit_replay || admit_new;
     release_allowed = 3'(credit_used_q - 3'(eg_credit_return)) < 3'(CREDITS);

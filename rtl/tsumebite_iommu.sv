@@ -310,6 +310,7 @@ module tsumebite_iommu
 
   // Fault park signals
   logic [SLOTS-1:0]      slot_busy;
+  logic [SLOTS-1:0]      slot_replaying;
   logic [SLOTS*38-1:0]   slot_stream;
   logic [8:0]            store_free;
   logic                  prs_success;
@@ -522,6 +523,7 @@ module tsumebite_iommu
       .peer_reserved    (reserved[6*(1-p) +: 6]),
       .reserved         (reserved[6*p +: 6]),
       .slot_busy        (slot_busy),
+      .slot_replaying   (slot_replaying),
       .slot_stream      (slot_stream),
       .slot_req_grant   (slot_req_grant),
       .slot_req_index   (slot_req_index),
@@ -842,6 +844,7 @@ module tsumebite_iommu
     .park_ready         (park_ready),
     .slot_pb_pending    (slot_pb_pending),
     .slot_busy          (slot_busy),
+    .slot_replaying     (slot_replaying),
     .slot_stream        (slot_stream),
     .store_free         (store_free),
     .prs_success        (prs_success),
