@@ -930,13 +930,13 @@ package tsumebite_ref_pkg;
         if (w.arrival < slot_time[group] && !w.parked && !w.must_fault && could_finish(w, slot_time[group]))
           w.released_early = 1;
         // The ingress register and its two-entry skid hold the youngest writes of a port; a write still
-        // there passes the order check only after the slot may have freed.
+        // there is held until the slot frees and then looked up as usual, or parks if it passed first.
         if (code != 0 && port_accepts[w.port] - w.port_order <= 3)
           w.in_ingress = 1;
         if (code == 0) begin
           w.window_start = now;
           w.may_refault = 1;
-          w.parked = 1;
+          w.parked = port_accepts[w.port] - w.port_order > 3;
           w.refault_page = s.slot_page;
         end else
           w.must_fault = 1;
