@@ -1162,8 +1162,8 @@ or fail line, and a run that cannot check its result fails.
    * - ``+test=fault``
      - a fault held for more than 256 writes of one stream, one stream faulting on several pages in
        turn, nine streams faulting at once, two streams of one ASID faulting on one page, every
-       response code, unmatched and repeated responses, and the cases of ``+test=response_match`` and
-       ``+test=replay_turns``
+       response code, unmatched and repeated responses, and the cases of ``+test=response_match``,
+       ``+test=replay_turns`` and ``+test=slot_free``
    * - ``+test=inval``
      - each invalidation type racing hits, misses, fills and context fetches under a slow fabric, and
        invalidations while streams are parked or wait for a slot
@@ -1198,17 +1198,26 @@ or fail line, and a run that cannot check its result fails.
        with the RID, the PASID or the PV of another stream. None of the 24 may match, every parked
        write stays inside, and ``UNMATCHED_COUNT`` counts them all.
    * - ``+test=replay_turns``
-     - seven streams parked in slots 0 to 6 and answered together, each of them writing on behind a
-       long parked list, with each port on its own bank, so that the seven slots replay without a
-       pause. Each stream must have writes leave within 600 cycles, about thirty times the replay
-       period of a slot.
+     - seven streams parked in slots 0 to 6 with 33 writes each and answered together, each of them
+       writing on, with each port on its own bank, so that the seven slots replay without a pause.
+       Each stream must have writes leave within 300 cycles, about fifteen times the replay period of
+       a slot, and every list must still hold parked writes at the end of that window.
+   * - ``+test=slot_free``
+     - a stream on port 0 writing one cached page every other cycle, then two streams on port 0 in
+       turn every cycle, while port 1 writes four cached pages every cycle. One write of the first
+       stream faults and is answered with success 30 cycles after its request. From 2000 to 5000
+       cycles after the response each port must carry at least 95% of its rate before the fault.
+       Then one stream writes every cycle through a fault that is refused (code 2), and from 2000 to
+       4000 cycles after the refusal no write of it may leave faulted and at least 1,900 must leave
+       translated.
 
 ``make -f tb/tb.mk bench-fault RUN=drain_park`` (or any other run in ``BENCH_FAULTS`` of ``tb/tb.mk``)
 applies the run's fault from ``tests/cases/`` to a copy of the RTL, and passes only when the run passes
 on the RTL and fails on the copy. ``make -f tb/tb.mk bench-faults`` does this for every such run. The
-sign-off command takes at most twelve runs, so these four run under ``make -f tb/tb.mk bench`` and not
-in sign-off. The fault run repeats the cases of ``response_match`` and ``replay_turns``, so that
-sign-off's mutants meet them. The other runs are also repeated on the synthesized and final netlists.
+sign-off command takes at most twelve runs, so these four and ``slot_free`` run under
+``make -f tb/tb.mk bench`` and not in sign-off. The fault run repeats the cases of ``response_match``,
+``replay_turns`` and ``slot_free``, so that sign-off's mutants meet them. The other runs are also
+repeated on the synthesized and final netlists.
 
 A short four-state simulation in Icarus checks that no control output is unknown after reset, and a scan
 shift simulation flushes all 16 chains.

@@ -1278,6 +1278,7 @@
       end
       foreign_responses();
       replay_turns();
+      slot_free_cases();
       check_counters("fault");
     endtask
 
@@ -1478,6 +1479,229 @@
         page_action.delete({12'h096, first});
       end
       set_traffic(0, 100, 100, 4, 14, 100);
+    endtask
+
+    // Streams that keep writing through a page fault and its answer
+
+    bit        steady_on;
+    bit        steady_fault;
+    bit [35:0] steady_fault_page;
+
+    // Offers writes until steady_on falls. Port 0 gets one every period cycles from its streams in
+    // turn, all to one page, and port 1 one every cycle over four pages. The first stream of port 0
+    // sends steady_fault_page once when steady_fault is set.
+    task automatic steady_traffic(stream_def port0 [$], bit [35:0] page, int period, stream_def port1,
+                                  bit [35:0] pages [4]);
+      int turn [2];
+      stream_def s;
+      turn = '{0, 0};
+      while (steady_on) begin
+        if (cycle % period == 0 && rp_queue[0].size() < 2) begin
+          s = port0[turn[0] % port0.size()];
+          if (steady_fault && s == port0[0]) begin
+            void'(send_stream(s, va_of(steady_fault_page)));
+            steady_fault = 0;
+          end else
+            void'(send_stream(s, va_of(page)));
+          turn[0]++;
+        end
+        if (port1 != null && rp_queue[1].size() < 2) begin
+          void'(send_stream(port1, va_of(pages[turn[1] % 4])));
+          turn[1]++;
+        end
+        @(posedge clk);
+      end
+    endtask
+
+    task automatic port_rates(int window, output real rates [2]);
+      longint marks [2];
+      for (int p = 0; p < 2; p++)
+        marks[p] = fab_count[p];
+      wait_clk(window);
+      for (int p = 0; p < 2; p++)
+        rates[p] = real'(fab_count[p] - marks[p]) / real'(window);
+    endtask
+
+    // Waits for the next page request and for its response
+    task automatic wait_answer(int requests, int responses, string what);
+      int waited;
+      wait_until_requests(requests + 1, 2000, what);
+      waited = 0;
+      while (response_log.size() == responses && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (response_log.size() == responses)
+        fail($sformatf("%s: no page response taken within 2000 cycles of the request", what));
+    endtask
+
+    // A stream on port 0 writes one cached page, alone every other cycle or with a second stream in
+    // turn every cycle, while another stream on port 1 writes four cached pages every cycle. One write
+    // of the first stream faults, and the page is mapped and answered 30 cycles after its request.
+    // Once the writes parked before the answer have been retried, which takes well under 2000 cycles,
+    // both ports must carry their rates from before the fault again.
+    task automatic answered_stream_rates(int streams);
+      stream_def port0 [$];
+      stream_def other;
+      bit [35:0] page;
+      bit [35:0] pages [4];
+      bit [35:0] hole;
+      real rate_before [2];
+      real rate_after [2];
+      real least;
+      string what;
+      int period;
+      int requests;
+      period = streams == 1 ? 2 : 1;
+      what = streams == 1 ? "one stream on port 0 every other cycle" : "two streams on port 0 in turn every cycle";
+      note($sformatf("slot_free: %s through a page fault answered with success", what));
+      for (int j = 0; j < streams; j++)
+        port0.push_back(new_stream(0, 16'h1301 + 16'(streams * 16 + j), j[0], 20'h1_1301 + 20'(j), 12'h131,
+                                   16'h1301 + 16'(j)));
+      other = new_stream(1, 16'h1321 + 16'(streams), 1'b1, 20'h1_1321, 12'h131, 16'h1321);
+
+      // Keep port 0 on bank 0 and port 1 on banks 1 to 3, so that the ports never meet in B
+      page = {9'h131, 9'h011, 9'(9'h020 + streams), 9'h000};
+      void'(map_4k(12'h131, page));
+      for (int k = 0; k < 4; k++) begin
+        pages[k] = {9'h131, 9'h011, 9'(9'h020 + streams), 9'(k < 3 ? 1 + k : 5)};
+        void'(map_4k(12'h131, pages[k]));
+        void'(send_stream(other, va_of(pages[k])));
+      end
+      foreach (port0[j])
+        void'(send_stream(port0[j], va_of(page)));
+      hole = {9'h131, 9'h011, 9'(9'h020 + streams), 9'h100};
+      void'(unmap_leaf(port0[0], hole));
+      drain(3000, "answered stream warm-up");
+
+      // Measure both ports in steady traffic
+      steady_on = 1;
+      steady_fault = 0;
+      steady_fault_page = hole;
+      fork
+        steady_traffic(port0, page, period, other, pages);
+      join_none
+      wait_clk(1000);
+      port_rates(3000, rate_before);
+
+      // Fault one write and measure again once its parked writes should have been retried
+      requests = request_log.size();
+      steady_fault = 1;
+      wait_answer(requests, response_log.size(), "answered stream");
+      wait_clk(2000);
+      port_rates(3000, rate_after);
+      steady_on = 0;
+      drain(20000, "answered stream");
+
+      // Compare the rates
+      note($sformatf("slot_free: writes per cycle on ports 0 and 1: %0.3f and %0.3f before the fault, %0.3f and %0.3f from 2000 to 5000 cycles after the response",
+                     rate_before[0], rate_before[1], rate_after[0], rate_after[1]));
+      least = period == 1 ? 0.95 : 0.475;
+      if (rate_before[0] < least || rate_before[1] < 0.95)
+        fail($sformatf("slot_free, %s: ports 0 and 1 carried %0.3f and %0.3f writes per cycle before the fault, expected at least %0.3f and 0.950",
+                       what, rate_before[0], rate_before[1], least));
+      if (rate_after[0] < 0.95 * rate_before[0] || rate_after[1] < 0.95 * rate_before[1])
+        fail($sformatf("slot_free, %s: ports 0 and 1 carried %0.3f and %0.3f writes per cycle from 2000 to 5000 cycles after the page response, against %0.3f and %0.3f before the fault",
+                       what, rate_after[0], rate_after[1], rate_before[0], rate_before[1]));
+      if (request_log.size() != requests + 1)
+        fail($sformatf("slot_free, %s: %0d page requests for one missing page", what, request_log.size() - requests));
+    endtask
+
+    // A stream on port 0 writes one cached page every cycle, and one of its writes faults. The
+    // response refuses the page (code 2) 20 cycles after the request and leaves it unmapped. The writes
+    // parked before the refusal leave faulted, and every write that leaves from 2000 cycles after the
+    // refusal must be translated.
+    task automatic refused_stream_statuses();
+      stream_def port0 [$];
+      stream_def s;
+      bit [35:0] page;
+      bit [35:0] pages [4];
+      bit [35:0] hole;
+      bit [127:0] request;
+      longint faulted;
+      longint translated;
+      longint marks [3];
+      int requests;
+      int responses;
+      int waited;
+      note("slot_free: one stream on port 0 writing every cycle through a page fault that is refused");
+      s = new_stream(0, 16'h1341, 1'b0, 20'h0, 12'h131, 16'h1341);
+      port0.push_back(s);
+      page = {9'h131, 9'h012, 9'h030, 9'h000};
+      void'(map_4k(12'h131, page));
+      void'(send_stream(s, va_of(page)));
+      hole = {9'h131, 9'h012, 9'h030, 9'h100};
+      void'(unmap_leaf(s, hole));
+      page_action[{12'h131, hole}] = ACT_IGNORE;
+      drain(3000, "refused stream warm-up");
+
+      // Fault one write in steady traffic and refuse its page
+      steady_on = 1;
+      steady_fault = 0;
+      steady_fault_page = hole;
+      fork
+        steady_traffic(port0, page, 1, null, pages);
+      join_none
+      wait_clk(1000);
+      requests = request_log.size();
+      responses = response_log.size();
+      marks[0] = fab_count_status[0][FAULTED];
+      steady_fault = 1;
+      wait_until_requests(requests + 1, 2000, "refused stream");
+      request = request_log[requests];
+      wait_clk(20);
+      respond(request, 2);
+      waited = 0;
+      while (response_log.size() == responses && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+
+      // Count the statuses of the writes that leave from 2000 cycles after the refusal
+      wait_clk(2000);
+      faulted = fab_count_status[0][FAULTED] - marks[0];
+      marks[1] = fab_count_status[0][FAULTED];
+      marks[2] = fab_count_status[0][TRANSLATED];
+      wait_clk(2000);
+      steady_on = 0;
+      drain(20000, "refused stream");
+      page_action.delete({12'h131, hole});
+
+      // Check the statuses
+      note($sformatf("slot_free: %0d writes faulted up to 2000 cycles after the refusal; from 2000 to 4000 cycles after it %0d left translated and %0d faulted",
+                     faulted, fab_count_status[0][TRANSLATED] - marks[2], fab_count_status[0][FAULTED] - marks[1]));
+      if (response_log.size() == responses)
+        fail("slot_free: the refusal was not taken");
+      if (faulted == 0)
+        fail("slot_free: no parked write of the refused stream left faulted");
+      translated = fab_count_status[0][TRANSLATED] - marks[2];
+      if (fab_count_status[0][FAULTED] - marks[1] != 0 || translated < 1900)
+        fail($sformatf("slot_free: from 2000 to 4000 cycles after the refusal %0d writes of the refused stream to its mapped page left translated and %0d faulted, expected at least 1900 and none",
+                       translated, fab_count_status[0][FAULTED] - marks[1]));
+    endtask
+
+    // Runs the three cases with table reads answered within 30 cycles and success answers 30 cycles
+    // after their requests, then puts back the fault run's settings
+    task automatic slot_free_cases();
+      int delay_min;
+      int delay_max;
+      delay_min = response_delay_min;
+      delay_max = response_delay_max;
+      set_traffic(0, 100, 100, 4, 30, 100);
+      response_delay_min = 30;
+      response_delay_max = 30;
+      answered_stream_rates(1);
+      answered_stream_rates(2);
+      refused_stream_statuses();
+      set_traffic(0, 100, 100, 4, 14, 100);
+      response_delay_min = delay_min;
+      response_delay_max = delay_max;
+    endtask
+
+    task automatic test_slot_free();
+      start(CTX_BASE_MAIN);
+      slot_free_cases();
+      check_counters("slot_free");
     endtask
 
     // Invalidations racing traffic
@@ -3384,10 +3608,11 @@
         end
     endtask
 
-    // Parks seven streams in slots 0 to 6 and answers them together. Each keeps writing behind a long
-    // parked list, so that every one of the seven slots replays without pause. The order of the slots
-    // is free, but none of them may be passed over for as long as the others go on. The window of 600
-    // cycles is about thirty times the replay period of a slot.
+    // Parks seven streams in slots 0 to 6 and answers them together. Each has a long parked list and
+    // keeps writing, so that every one of the seven slots replays without pause until its list ends.
+    // The order of the slots is free, but none of them may be passed over for as long as the others go
+    // on. The window of 300 cycles is about fifteen times the replay period of a slot and ends before
+    // any list does.
     task automatic replay_turns();
       stream_def parked [7];
       bit [35:0] warm [2];
@@ -3427,7 +3652,7 @@
       end
 
       // Build a long list behind each stream
-      for (int n = 0; n < 26; n++)
+      for (int n = 0; n < 32; n++)
         for (int j = 0; j < 7; j++) begin
           void'(send_stream(parked[j], va_of(warm[j % 2])));
           sent[j]++;
@@ -3450,7 +3675,7 @@
       // Count the writes of each stream that leave in the window
       for (int j = 0; j < 7; j++)
         left[j] = sent[j] - writes_inside(parked[j]) - queued_of(parked[j]);
-      for (int n = 0; n < 600; n++) begin
+      for (int n = 0; n < 300; n++) begin
         keep_writing(parked, warm, sent, turn);
         @(posedge clk);
       end
@@ -3459,11 +3684,17 @@
         gone[j] = sent[j] - writes_inside(parked[j]) - queued_of(parked[j]) - left[j];
         counts = {counts, $sformatf(" %0d", gone[j])};
       end
-      note($sformatf("replay_turns: writes left in 600 cycles by the streams of slots 0 to 6:%s", counts));
-      for (int j = 0; j < 7; j++)
+      note($sformatf("replay_turns: writes left in 300 cycles by the streams of slots 0 to 6:%s", counts));
+      for (int j = 0; j < 7; j++) begin
         if (gone[j] == 0)
-          fail($sformatf("rid %h: no write left in 600 cycles while %0d of its writes were parked and the other slots replayed",
+          fail($sformatf("rid %h: no write left in 300 cycles while %0d of its writes were parked and the other slots replayed",
                          parked[j].rid, writes_inside(parked[j])));
+
+        // Check that the window ended with parked writes left, since the ingress registers hold two
+        if (writes_inside(parked[j]) <= 2)
+          fail($sformatf("rid %h: its parked list ended within the window, so the slots did not all replay throughout",
+                         parked[j].rid));
+      end
       drain(8000, "replay turns");
     endtask
 
@@ -3492,6 +3723,7 @@
         "slots_full": test_slots_full();
         "response_match": test_response_match();
         "replay_turns": test_replay_turns();
+        "slot_free": test_slot_free();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
