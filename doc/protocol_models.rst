@@ -161,14 +161,14 @@ Results
      - run time, 2 threads
      - result
    * - message model
-     - 3,295,722
-     - 7,266,143
-     - 82 s
+     - 3,210,240
+     - 7,071,425
+     - 79 s
      - no error
    * - pipeline model
-     - 722,646
-     - 2,243,573
-     - 160 s
+     - 717,420
+     - 2,234,057
+     - 156 s
      - no error
 
 About two thirds of each run time is the liveness proof, which rumur does after the search.

@@ -231,6 +231,17 @@ begin
   return SLOTS;
 end;
 
+-- A slot takes no new write from its response until it frees or asks again
+function slot_replays(s: stream_t): boolean;
+var k: slot_search_t;
+begin
+  k := stream_slot(s);
+  if k = SLOTS then
+    return false;
+  end;
+  return slot[k].state = S_REPLAY | slot[k].state = S_REPLAY_BUSY | slot[k].state = S_WAIT_WALK;
+end;
+
 function free_slot(): slot_search_t;
 begin
   for k: slot_t do
@@ -1119,7 +1130,7 @@ end;
 end;
 
 rule "write enters B"
-  !busy & !pipe.valid & ingress.valid &
+  !busy & !pipe.valid & ingress.valid & !slot_replays(write_stream[ingress.write]) &
   !(exists i: pb_t do pb[i].valid & pb[i].state = RELOOKUP & !pb[i].in_flight end) &
   !(exists k: slot_t do slot[k].state = S_REPLAY & slot[k].count > 0 end) &
   pb_used() < PB_SIZE &

@@ -270,6 +270,13 @@ begin
   return u.slot.state != S_FREE & u.slot.stream = s;
 end;
 
+-- A slot takes no new write from its response until it frees or asks again
+function slot_replayed(s: port_t): boolean;
+begin
+  return (prev.slot.state = S_REPLAY | prev.slot.state = S_REPLAY_BUSY | prev.slot.state = S_WAIT_WALK) &
+         prev.slot.stream = s;
+end;
+
 function new_writes_in_flight(p: port_t): 0..3;
 var n: 0..3;
 begin
@@ -1033,7 +1040,7 @@ begin
     return;
   end;
 
-  if !prev.port[p].ingress.valid | credit_used[p] >= EGRESS_CREDITS then
+  if !prev.port[p].ingress.valid | credit_used[p] >= EGRESS_CREDITS | slot_replayed(p) then
     return;
   end;
   if FAULT != DR1 &
