@@ -78,7 +78,8 @@ port already in B, R and T:
 * one egress credit (the queue entries plus the writes heading for egress stay below the queue depth of
   4 plus the output register).
 
-A write therefore never waits in T for space, and a full structure stalls its port at ingress. Stage B
+A write therefore never waits in T for space, and a full structure stalls its port at ingress. A new
+write also stays in I while the slot of its stream replays (see Parking and replay). Stage B
 is taken, in this order, by a re-lookup from the pending buffer, a replay, and then the new write from
 I. A re-lookup and a replay each wait one cycle in a register of their port before they take B.
 Stages B, R and T stall only for a bank conflict in B, for a fill or sweep step that takes the bank in
@@ -245,8 +246,8 @@ granted entry follows the stream's links back to its oldest entry, one per cycle
 cycle the slot is requested, so that no older write leaves as the slot is granted. They keep no
 translation and no context. One page request goes out for the slot, whose number is the group index,
 and the slot records the page it asked for. Later writes of a parked stream are parked behind the
-others. If all 8 slots are busy, the stream's entries go to ``SLOT_WAIT`` and ask again when a slot
-frees.
+others until the slot takes its response. If all 8 slots are busy, the stream's entries go to
+``SLOT_WAIT`` and ask again when a slot frees.
 
 Each descriptor is one 128-bit word of the ``fakeram_256x128`` macro, with the header fields and the
 index of the next entry of its list (bits 120:113). A write whose address bits 63:48 are not zero
@@ -286,9 +287,18 @@ Every walk in flight when any success response is accepted is marked pre-respons
 before the response may have read the old table, so its fault does not count against the replay.
 
 On a failure or invalid-request response, every parked write of the stream is replayed with the forced
-status faulted, including writes appended before the slot frees. A slot is free once its list is empty
-and no entry of its stream is left in the pending buffer or in B, R and T. A response matches only a
-slot in ``WAIT_RESPONSE`` with an equal RID, PV and PASID. Any other response is dropped and counted.
+status faulted. A response matches only a slot in ``WAIT_RESPONSE`` with an equal RID, PV and PASID.
+Any other response is dropped and counted.
+
+A slot takes no new write while it replays, that is from its response until it is free or sends a new
+page request. Stage I holds a new write whose stream matches such a slot, and the writes behind it in
+the ingress registers of that port wait with it. Replays do not pass through the ingress registers, so
+they go on. Writes of the stream that entered B before the slot took its response still reach T and
+are appended, and the list only shrinks after them, so the slot frees once the writes parked before
+its response have been replayed. A slot is free once its list is empty and no entry of its stream is
+left in the pending buffer or in T. The held write then enters B and is looked up as any other. The
+compare in I runs from the ingress register and the slot registers, so it adds nothing to the late
+stall or to the page request handshake.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -1156,8 +1166,8 @@ or fail line, and a run that cannot check its result fails.
    * - ``+test=fault``
      - a fault held for more than 256 writes of one stream, one stream faulting on several pages in
        turn, nine streams faulting at once, two streams of one ASID faulting on one page, every
-       response code, unmatched and repeated responses, and the cases of ``+test=response_match`` and
-       ``+test=replay_turns``
+       response code, unmatched and repeated responses, and the cases of ``+test=response_match``,
+       ``+test=replay_turns`` and ``+test=slot_free``
    * - ``+test=inval``
      - each invalidation type racing hits, misses, fills and context fetches under a slow fabric, and
        invalidations while streams are parked or wait for a slot
@@ -1192,17 +1202,26 @@ or fail line, and a run that cannot check its result fails.
        with the RID, the PASID or the PV of another stream. None of the 24 may match, every parked
        write stays inside, and ``UNMATCHED_COUNT`` counts them all.
    * - ``+test=replay_turns``
-     - seven streams parked in slots 0 to 6 and answered together, each of them writing on behind a
-       long parked list, with each port on its own bank, so that the seven slots replay without a
-       pause. Each stream must have writes leave within 600 cycles, about thirty times the replay
-       period of a slot.
+     - seven streams parked in slots 0 to 6 with 33 writes each and answered together, each of them
+       writing on, with each port on its own bank, so that the seven slots replay without a pause.
+       Each stream must have writes leave within 300 cycles, about fifteen times the replay period of
+       a slot, and every list must still hold parked writes at the end of that window.
+   * - ``+test=slot_free``
+     - a stream on port 0 writing one cached page every other cycle, then two streams on port 0 in
+       turn every cycle, while port 1 writes four cached pages every cycle. One write of the first
+       stream faults and is answered with success 30 cycles after its request. From 2000 to 5000
+       cycles after the response each port must carry at least 95% of its rate before the fault.
+       Then one stream writes every cycle through a fault that is refused (code 2), and from 2000 to
+       4000 cycles after the refusal no write of it may leave faulted and at least 1,900 must leave
+       translated.
 
 ``make -f tb/tb.mk bench-fault RUN=drain_park`` (or any other run in ``BENCH_FAULTS`` of ``tb/tb.mk``)
 applies the run's fault from ``tests/cases/`` to a copy of the RTL, and passes only when the run passes
 on the RTL and fails on the copy. ``make -f tb/tb.mk bench-faults`` does this for every such run. The
-sign-off command takes at most twelve runs, so these four run under ``make -f tb/tb.mk bench`` and not
-in sign-off. The fault run repeats the cases of ``response_match`` and ``replay_turns``, so that
-sign-off's mutants meet them. The other runs are also repeated on the synthesized and final netlists.
+sign-off command takes at most twelve runs, so these four and ``slot_free`` run under
+``make -f tb/tb.mk bench`` and not in sign-off. The fault run repeats the cases of ``response_match``,
+``replay_turns`` and ``slot_free``, so that sign-off's mutants meet them. The other runs are also
+repeated on the synthesized and final netlists.
 
 A short four-state simulation in Icarus checks that no control output is unknown after reset, and a scan
 shift simulation flushes all 16 chains.
