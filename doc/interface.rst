@@ -569,7 +569,8 @@ Where requests meet
      - one walk; both take its result (from the start of an invalidation until its sweep ends, a walk in
        flight accepts no new write, so a second walk can start)
    * - a miss whose page lies in the region of a walk in flight that has not read past that level
-     - waits on that walk; if the leaf does not cover its page it walks again, from the walk cache
+     - waits on that walk; once the walk's entry at that level turns out to be a pointer, or its leaf
+       does not cover the page, it walks again, from the walk cache
    * - a walk that faults with writes of other pages waiting on it
      - only writes whose address shares the failing entry take the fault; the others walk again
    * - both ports on one IOTLB bank in one cycle

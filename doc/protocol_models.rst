@@ -100,7 +100,7 @@ The message model
 
 A walk reads each table entry in one step and registers the data in a later one, so a walk can be
 older than a page response (the race that the ``pre_response`` flag covers) and older than a table
-change. The stages B, R and T are one place that holds one write, re-lookup or replay. The steps that
+change. When a walk takes a level 2 pointer, its waiters of the other page are marked for re-lookup. The stages B, R and T are one place that holds one write, re-lookup or replay. The steps that
 take no time from the outside (release to egress, move to the store, slot request, page request, slot
 release) are done before the next outside event.
 
@@ -140,7 +140,8 @@ The pipeline model
 
 Each rule firing is one clock cycle. The outside events of the cycle (a new write on each port, fabric
 ready on each port, the walk advancing, a page response or an invalidation) are parameters of the
-rule. A walk reads its leaf (or the context entry) when it narrows and ends in a later cycle. A filled
+rule. A walk reads its leaf (or the context entry) when it narrows and ends in a later cycle. In the
+cycle after a page walk narrows, its waiters of the other page are marked for re-lookup. A filled
 entry goes through DONE, FILL, HOLD1 and HOLD2 and is free in the next cycle.
 
 The model leaves out more than one stream on a port, so it does not cover a hit of another stream
@@ -161,14 +162,14 @@ Results
      - run time, 2 threads
      - result
    * - message model
-     - 3,295,722
-     - 7,266,143
-     - 82 s
+     - 3,277,518
+     - 7,232,639
+     - 86 s
      - no error
    * - pipeline model
-     - 722,646
-     - 2,243,573
-     - 160 s
+     - 756,615
+     - 2,347,289
+     - 163 s
      - no error
 
 About two thirds of each run time is the liveness proof, which rumur does after the search.

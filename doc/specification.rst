@@ -112,8 +112,11 @@ Because the page is the leaf, the compare covers the widest leaf that the walk c
    * - leaf found
      - the leaf's own bits (4 KB: VA[47:12], 2 MB: VA[47:21], 1 GB: VA[47:30])
 
-A context fetch merges only on an equal key. A merged write whose page the leaf does not cover is
-marked for re-lookup from B, and its own walk then finds the upper levels in the walk cache.
+A context fetch merges only on an equal key. A waiting write is marked for re-lookup from B as soon as
+the compare no longer covers its page, either when the walk narrows or when its leaf does not cover the
+page, and its own walk then finds the upper levels in the walk cache. The pending buffer hears of a
+narrowing one cycle after the walk table does, so that a write merged under the old width in that cycle
+is marked as well. A replay that waits in its descriptor entry is replayed when the walk ends.
 
 Walk entries
 ~~~~~~~~~~~~
@@ -1192,13 +1195,20 @@ or fail line, and a run that cannot check its result fails.
        long parked list, with each port on its own bank, so that the seven slots replay without a
        pause. Each stream must have writes leave within 600 cycles, about thirty times the replay
        period of a slot.
+   * - ``+test=region_walks``
+     - with 300-cycle table reads, 40 misses in 40 2 MB regions of one 1 GB region (level 3 pointer
+       cached, then read from memory), 24 misses in one 2 MB region under a cached level 2 pointer,
+       four misses in four 2 MB regions, and 40 misses under one 1 GB leaf. The reads outstanding must
+       reach the 12 walk entries (4 for the four misses, and 1 under the leaf), and every table entry on
+       the way is read once.
 
 ``make -f tb/tb.mk bench-fault RUN=drain_park`` (or any other run in ``BENCH_FAULTS`` of ``tb/tb.mk``)
 applies the run's fault from ``tests/cases/`` to a copy of the RTL, and passes only when the run passes
 on the RTL and fails on the copy. ``make -f tb/tb.mk bench-faults`` does this for every such run. The
-sign-off command takes at most twelve runs, so these four run under ``make -f tb/tb.mk bench`` and not
-in sign-off. The fault run repeats the cases of ``response_match`` and ``replay_turns``, so that
-sign-off's mutants meet them. The other runs are also repeated on the synthesized and final netlists.
+sign-off command takes at most twelve runs, so the runs from ``drain_park`` on run under
+``make -f tb/tb.mk bench`` and not in sign-off. The fault run repeats the cases of ``response_match``
+and ``replay_turns``, and the miss run those of ``region_walks``, so that sign-off's mutants meet them.
+The other runs are also repeated on the synthesized and final netlists.
 
 A short four-state simulation in Icarus checks that no control output is unknown after reset, and a scan
 shift simulation flushes all 16 chains.

@@ -1337,6 +1337,13 @@ begin
         walk_cache.entry := L2_TABLE;
         undefine walk_cache.gen;
       end;
+      -- the compare narrows to the walk's page, and waiters of the other page look up again
+      for i: pb_t do
+        if pb[i].valid & pb[i].state = WAIT_WALK & pb[i].walk = w & write_page[pb[i].write] != walk[w].page then
+          undefine pb[i].walk;
+          pb[i].state := RELOOKUP;
+        end;
+      end;
       walk[w].state := W_L1_READ;
       undefine walk[w].data_l2;
       undefine walk[w].data_gen;

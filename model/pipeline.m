@@ -586,6 +586,16 @@ begin
         end;
       end;
     case W_NARROW:
+      -- a cycle after the compare narrows, waiters of the other page look up again
+      if prev.walk[w].kind = PAGE_WALK then
+        for i: pb_t do
+          if u.pb[i].valid & u.pb[i].state = WAIT_WALK & u.pb[i].walk = w &
+             write_page[u.pb[i].write] != prev.walk[w].page then
+            undefine u.pb[i].walk;
+            u.pb[i].state := RELOOKUP;
+          end;
+        end;
+      end;
       if advance then
         u.walk[w].state := W_DONE;
       end;

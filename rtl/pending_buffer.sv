@@ -70,6 +70,11 @@ module pending_buffer
   input  logic [11:0]                   wdone_asid,
   input  logic [51:12]                  wdone_root,
 
+  // Walk narrowing
+  input  logic                          narrowed_valid,
+  input  logic [WALK_INDEX_WIDTH-1:0]   narrowed_index,
+  input  logic [1:0]                    narrowed_width,
+
   // Fault park
   input  logic [SLOTS-1:0]              slot_busy,
   input  logic [SLOTS*38-1:0]           slot_stream,
@@ -227,6 +232,9 @@ module pending_buffer
       .wdone_domain    (wdone_domain),
       .wdone_asid      (wdone_asid),
       .wdone_root      (wdone_root),
+      .narrowed_valid  (narrowed_valid),
+      .narrowed_index  (narrowed_index),
+      .narrowed_width  (narrowed_width),
       .slot_pending    (half_slot_pending[h]),
       .drain_snapshot  (drain_snapshot),
       .drain_pending   (half_drain_pending[h]),

@@ -97,6 +97,11 @@ module pending_half
   input  logic [11:0]                 wdone_asid,
   input  logic [51:12]                wdone_root,
 
+  // Walk narrowing
+  input  logic                        narrowed_valid,
+  input  logic [WALK_INDEX_WIDTH-1:0] narrowed_index,
+  input  logic [1:0]                  narrowed_width,
+
   output logic [SLOTS-1:0]            slot_pending,
   input  logic                        drain_snapshot,
   output logic                        drain_pending,
@@ -158,6 +163,7 @@ module pending_half
   logic [N-1:0]                relookup_cand;
   logic [N-1:0]                read_sel;
   logic [N-1:0]                bcast_hit;
+  logic [N-1:0]                narrowed_hit;
   logic [N-1:0]                fault_check;
   logic [N-1:0]                fault_seen_q;
   logic [N-1:0]                park_held_q;
@@ -456,6 +462,8 @@ module pending_half
       rlo_early[e] = rlo_candidate && rlo_index == WALK_INDEX_WIDTH'(e) && valid_q[e] && state_q[e] == PB_RELOOKUP_BUSY;
       bcast_hit[e] = wdone_valid && valid_q[e] && walk_q[e] == wdone_index
                      && (state_q[e] == PB_WAIT_WALK || state_q[e] == PB_WAIT_CTX);
+      narrowed_hit[e] = narrowed_valid && valid_q[e] && walk_q[e] == narrowed_index && state_q[e] == PB_WAIT_WALK
+                        && !(same_2m_q[e] && (narrowed_width == 2'd1 || same_4k_q[e]));
       covered = wdone_size == SIZE_1G || (same_2m_q[e] && (wdone_size == SIZE_2M || same_4k_q[e]));
       applies = wdone_level[1] || (same_2m_q[e] && (wdone_level == 2'd1 || same_4k_q[e]));
       bcast_status[e] = STATUS_TRANSLATED;
@@ -623,6 +631,8 @@ module pending_half
             state_q[e] <= PB_WAIT_WALK;
         end else if (rl_taken_vec[e]) begin
           state_q[e] <= PB_RELOOKUP_BUSY;
+        end else if (narrowed_hit[e]) begin
+          state_q[e] <= PB_RELOOKUP;
         end
         if (rlo_hit[e]) begin
           walk_q[e] <= rlo_walk;

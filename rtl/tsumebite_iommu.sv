@@ -618,6 +618,9 @@ module tsumebite_iommu
   logic                          narrow_valid;
   logic [WALK_INDEX_WIDTH-1:0]   narrow_index;
   logic [1:0]                    narrow_width;
+  logic                          narrowed_valid;
+  logic [WALK_INDEX_WIDTH-1:0]   narrowed_index;
+  logic [1:0]                    narrowed_width;
   logic                          done_valid;
   logic [WALK_INDEX_WIDTH-1:0]   done_index;
   logic [2:0]                    done_status;
@@ -670,6 +673,9 @@ module tsumebite_iommu
     .inv_start          (inv_start),
     .sweeping           (sweeping),
     .prs_success        (prs_success),
+    .narrowed_valid     (narrowed_valid),
+    .narrowed_index     (narrowed_index),
+    .narrowed_width     (narrowed_width),
     .wdone_valid        (wdone_valid),
     .wdone_index        (wdone_index),
     .wdone_status       (wdone_status),
@@ -795,6 +801,9 @@ module tsumebite_iommu
     .wdone_domain    (wdone_domain),
     .wdone_asid      (wdone_asid),
     .wdone_root      (wdone_root),
+    .narrowed_valid  (narrowed_valid),
+    .narrowed_index  (narrowed_index),
+    .narrowed_width  (narrowed_width),
     .slot_busy       (slot_busy),
     .slot_stream     (slot_stream),
     .slot_req_valid  (slot_req_valid),

@@ -53,6 +53,11 @@ module walk_table
   input  logic                          sweeping,
   input  logic                          prs_success,
 
+  // Narrowing told to the waiting writes
+  output logic                          narrowed_valid,
+  output logic [WALK_INDEX_WIDTH-1:0]   narrowed_index,
+  output logic [1:0]                    narrowed_width,
+
   // Walk end broadcast
   output logic                          wdone_valid,
   output logic [WALK_INDEX_WIDTH-1:0]   wdone_index,
@@ -450,6 +455,22 @@ module walk_table
   always_ff @(posedge clk) begin
     for (int e = 0; e < WALKS; e++)
       width_q[e] <= width_next[e];
+  end
+
+  // Tell the pending buffer of each narrowing a cycle late, once the last write merged under the old
+  // width is in the buffer, so that it looks up again every waiter the new width leaves out
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      narrowed_valid <= 1'b0;
+    else
+      narrowed_valid <= narrow_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (narrow_valid) begin
+      narrowed_index <= narrow_index;
+      narrowed_width <= narrow_width;
+    end
   end
 
   // Load entry keys and results through gated clocks

@@ -26,7 +26,8 @@ TB_RUNS := \
     drain_park:+test=drain_park \
     slots_full:+test=slots_full \
     response_match:+test=response_match \
-    replay_turns:+test=replay_turns
+    replay_turns:+test=replay_turns \
+    region_walks:+test=region_walks
 
 # Runs that each have a fault patch in tests/cases/ of the same name
 BENCH_FAULTS := drain_park slots_full response_match replay_turns

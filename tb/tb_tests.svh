@@ -376,6 +376,7 @@
       two_ways_each_bank(a, b);
       walks_in_flight(a, b);
       fills_of_one_set(a, b);
+      region_walks();
       check_counters("miss");
     endtask
 
@@ -744,6 +745,123 @@
                      $sformatf("page under the %s level %0d entry filled into set %h", order, level, set));
           end
         end
+    endtask
+
+    // Sends the writes on both ports, one per port and cycle, and returns the most AXI reads that were
+    // outstanding before every write had left.
+    task automatic burst_peak(stream_def a, stream_def b, bit [35:0] pages [$], int limit, string what, output int peak);
+      int waited;
+      wait_ports_empty();
+      foreach (pages[k])
+        void'(send_stream(k % 2 ? b : a, va_of(pages[k])));
+      peak = 0;
+      waited = 0;
+      while (!idle() && waited < limit) begin
+        @(posedge clk);
+        waited++;
+        if (axi_outstanding > peak)
+          peak = axi_outstanding;
+      end
+      drain(1000, what);
+      note($sformatf("region: %s, %0d writes left %0d cycles after the first, at most %0d reads outstanding",
+                     what, pages.size(), waited, peak));
+    endtask
+
+    // Misses in different 2 MB regions of one 1 GB region, with 300-cycle table reads. Each walk compares
+    // VA[47:30] only until it has its level 3 pointer, and the misses that merged into it meanwhile must
+    // then walk at once and not wait for its end. The same holds for 4 KB pages of one 2 MB region under
+    // a cached level 2 pointer. Misses under a 1 GB leaf must all wait on the one walk that reads it.
+    task automatic region_walks();
+      stream_def a;
+      stream_def b;
+      bit [35:0] pages [$];
+      longint mark;
+      int peak;
+      a = new_stream(0, 16'h0C10, 1'b1, 20'h0_0C10, 12'h0C1, 16'h0C10);
+      b = new_stream(1, 16'h0C11, 1'b0, 20'h0, 12'h0C1, 16'h0C11);
+      set_traffic(0, 100, 100, 4, 12, 100);
+
+      // Cache the contexts, the level 4 entry, and the level 3 entry and one level 2 entry of region 045
+      pages.push_back({9'h0C3, 9'h045, 9'h1FF, 9'h000});
+      pages.push_back({9'h0C3, 9'h045, 9'h1F0, 9'h000});
+      foreach (pages[k])
+        void'(map_4k(12'h0C1, pages[k]));
+      void'(send_stream(a, va_of(pages[0])));
+      void'(send_stream(b, va_of(pages[1])));
+      drain(3000, "region warm-up");
+      set_traffic(0, 100, 100, 300, 300, 100);
+
+      note("region: 40 misses in 40 2 MB regions, level 3 pointer in the walk cache");
+      pages.delete();
+      for (int k = 0; k < 40; k++) begin
+        pages.push_back({9'h0C3, 9'h045, 9'(k), 9'(9'h00A + k)});
+        void'(map_4k(12'h0C1, pages[k]));
+      end
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "cached level 3 pointer", peak);
+      if (peak < 12)
+        fail($sformatf("40 misses under one cached level 3 pointer kept at most %0d reads outstanding, expected 12, one per walk entry",
+                       peak));
+      expect_reads(mark, 80, "40 misses under a cached level 3 pointer, levels 2 and 1 each");
+      expect_paths_once(a, pages, "40 misses under a cached level 3 pointer");
+
+      note("region: 24 misses of 4 KB pages in one 2 MB region, level 2 pointer in the walk cache");
+      pages.delete();
+      for (int k = 0; k < 24; k++) begin
+        pages.push_back({9'h0C3, 9'h045, 9'h1F0, 9'(9'h001 + k * 3)});
+        void'(map_4k(12'h0C1, pages[k]));
+      end
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "cached level 2 pointer", peak);
+      if (peak < 12)
+        fail($sformatf("24 misses under one cached level 2 pointer kept at most %0d reads outstanding, expected 12, one per walk entry",
+                       peak));
+      expect_reads(mark, 24, "24 misses under a cached level 2 pointer, level 1 each");
+      expect_paths_once(a, pages, "24 misses under a cached level 2 pointer");
+
+      note("region: 40 misses in 40 2 MB regions, level 3 pointer read from memory");
+      pages.delete();
+      for (int k = 0; k < 40; k++) begin
+        pages.push_back({9'h0C3, 9'h046, 9'(9'h040 + k), 9'(9'h00B + k)});
+        void'(map_4k(12'h0C1, pages[k]));
+      end
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "level 3 pointer from memory", peak);
+      if (peak < 12)
+        fail($sformatf("40 misses under one level 3 pointer read from memory kept at most %0d reads outstanding, expected 12",
+                       peak));
+      expect_reads(mark, 81, "40 misses under a level 3 pointer read once, levels 2 and 1 each");
+      expect_paths_once(a, pages, "40 misses under a level 3 pointer read from memory");
+
+      note("region: four misses in four 2 MB regions, sent together");
+      pages.delete();
+      for (int k = 0; k < 4; k++) begin
+        pages.push_back({9'h0C3, 9'h045, 9'(9'h100 + k * 9), 9'h033});
+        void'(map_4k(12'h0C1, pages[k]));
+      end
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "four 2 MB regions", peak);
+      if (peak != 4)
+        fail($sformatf("four misses in four 2 MB regions kept at most %0d reads outstanding, expected 4", peak));
+      expect_reads(mark, 8, "four misses in four 2 MB regions, levels 2 and 1 each");
+
+      note("region: 40 misses in 40 2 MB regions of a 1 GB leaf");
+      pages.delete();
+      void'(map_large(12'h0C1, {9'h0C3, 9'h047, 9'h000, 9'h000}, 2));
+      for (int k = 0; k < 40; k++)
+        pages.push_back({9'h0C3, 9'h047, 9'(k * 7), 9'(9'h010 + k)});
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "1 GB leaf", peak);
+      if (peak != 1)
+        fail($sformatf("40 misses under one 1 GB leaf kept at most %0d reads outstanding, expected the one walk", peak));
+      expect_reads(mark, 1, "40 misses under one 1 GB leaf, its level 3 entry once");
+      set_traffic(0, 100, 100, 4, 12, 100);
+    endtask
+
+    task automatic test_region_walks();
+      start(CTX_BASE_MAIN);
+      region_walks();
+      check_counters("region_walks");
     endtask
 
     // Random mix of streams and pages
@@ -3492,6 +3610,7 @@
         "slots_full": test_slots_full();
         "response_match": test_response_match();
         "replay_turns": test_replay_turns();
+        "region_walks": test_region_walks();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
