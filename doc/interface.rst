@@ -566,8 +566,8 @@ Where requests meet
    * - writes of different streams
      - order free
    * - two misses on one page, in flight together (same or different ports, same or later cycle)
-     - one walk; both take its result (from the start of an invalidation until its sweep ends, a walk in
-       flight accepts no new write, so a second walk can start)
+     - one walk; both take its result (a walk in flight when an invalidation starts accepts no new write
+       from then on, so a second walk can start)
    * - a miss whose page lies in the region of a walk in flight that has not read past that level
      - waits on that walk; once the walk's entry at that level turns out to be a pointer, or its leaf
        does not cover the page, it walks again, from the walk cache
@@ -576,12 +576,15 @@ Where requests meet
    * - both ports on one IOTLB bank in one cycle
      - priority alternates each cycle; the other port waits one cycle
    * - a lookup in the cycle of a fill to its own page
-     - it takes the filled translation; it is not walked again (outside an invalidation)
+     - it takes the filled translation; it is not walked again, unless an invalidation has started since
+       the walk began
    * - a context fetch and another write of that context
-     - the write waits on the fetch; a lookup in the cycle after the fetch ends, before the context
-       cache is written, misses and fetches the context again, and both fetches give the same result
-   * - an invalidation and a walk or context fetch in flight
-     - the walk's waiting writes take its result; it fills no cache
+     - the write waits on the fetch, unless the fetch was in flight when an invalidation started; a
+       lookup in the cycle after the fetch ends, before the context cache is written, misses and
+       fetches the context again, and both fetches give the same result
+   * - an invalidation and a walk or context fetch in flight at its start
+     - the walk's waiting writes take its result; it fills no cache and accepts no new write. A walk or
+       fetch that starts later, during the sweep or after it, fills and accepts writes as usual
    * - an invalidation and writes in flight
      - see Invalidation
    * - a page response and its own page request

@@ -100,7 +100,13 @@ The message model
 
 A walk reads each table entry in one step and registers the data in a later one, so a walk can be
 older than a page response (the race that the ``pre_response`` flag covers) and older than a table
-change. When a walk takes a level 2 pointer, its waiters of the other page are marked for re-lookup. The stages B, R and T are one place that holds one write, re-lookup or replay. The steps that
+change. When a walk takes a level 2 pointer, its waiters of the other page are marked for re-lookup.
+A walk or context fetch that starts during an invalidation's sweep is not stale. A page walk then reads
+level 2 from memory, because its walk cache probe waits for the sweep, which clears the one entry. With
+two writes in the runs with an invalidation, the model cannot show a walk that reads the walk cache
+before its sweep, since a third write would be needed to read the IOTLB entry that such a walk fills
+after completion. The testbench run ``sweep_merges`` covers that rule, because every entry on the
+page's path must be read again after an invalidation of all or of the page. The stages B, R and T are one place that holds one write, re-lookup or replay. The steps that
 take no time from the outside (release to egress, move to the store, slot request, page request, slot
 release) are done before the next outside event.
 
@@ -141,8 +147,9 @@ The pipeline model
 Each rule firing is one clock cycle. The outside events of the cycle (a new write on each port, fabric
 ready on each port, the walk advancing, a page response or an invalidation) are parameters of the
 rule. A walk reads its leaf (or the context entry) when it narrows and ends in a later cycle. In the
-cycle after a page walk narrows, its waiters of the other page are marked for re-lookup. A filled
-entry goes through DONE, FILL, HOLD1 and HOLD2 and is free in the next cycle.
+cycle after a page walk narrows, its waiters of the other page are marked for re-lookup. An
+invalidation marks stale the walk entry in flight when it starts, and one allocated later is not stale.
+A filled entry goes through DONE, FILL, HOLD1 and HOLD2 and is free in the next cycle.
 
 The model leaves out more than one stream on a port, so it does not cover a hit of another stream
 passing a miss on the same port or two writes entering one egress queue in a cycle. It also leaves out
@@ -162,13 +169,13 @@ Results
      - run time, 2 threads
      - result
    * - message model
-     - 3,277,518
-     - 7,232,639
-     - 86 s
+     - 3,571,218
+     - 7,978,969
+     - 90 s
      - no error
    * - pipeline model
-     - 756,615
-     - 2,347,289
+     - 757,162
+     - 2,339,085
      - 163 s
      - no error
 

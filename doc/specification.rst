@@ -297,11 +297,13 @@ Invalidation
 An invalidation command (all, context, ASID, or ASID and page) arrives from the AHB side with its
 arguments and runs as follows:
 
-#. At the start, every active walk entry is marked stale and merges into filled entries are barred. The
-   matching context cache entries are cleared together in the next cycle.
+#. At the start, every active walk entry, including one allocated in that cycle, is marked stale and
+   merges into filled entries are barred. The matching context cache entries are cleared together in
+   the next cycle.
 #. The IOTLB banks and the walk cache are swept in parallel. For each set, both ways are read in one
    cycle and the matching ways are written invalid in the next, two cycles a set. The command "all"
-   may skip the reads. Walk entries allocated during the sweep are stale.
+   may skip the reads. From the second cycle after the start until its sweep ends, the walk cache holds
+   every probe and drops every fill.
 #. When the sweep ends, the drain set is taken: the writes in B, R and T of both ports, in the egress
    queues and output registers, and every pending-buffer entry that is not ``SLOT_WAIT`` or ``PARK``.
 #. The invalidation completes when every write of the drain set has left, and the AHB side is
@@ -311,10 +313,15 @@ arguments and runs as follows:
    other (Protocol models, Protocol faults in the rules).
 
 A stale walk fills neither the IOTLB nor the walk cache nor the context cache and accepts no merges,
-but its waiters still take its result. Writes in stage I, in the descriptor store, or waiting for a slot
-or a response are left out of the drain set because they look up afresh when they go on. The IOTLB
-match for "ASID and page" masks the VPN with the entry's leaf size. The walk cache match is every way
-for "all", the ASID for "ASID", and the ASID with a region that contains the page for "ASID and page".
+but its waiters still take its result. A walk or context fetch allocated after the start is not stale.
+It probes the walk cache only after the walk cache's sweep and reads memory after software has changed
+the tables, so it fills and takes merges as usual, during the sweep and after it. All the writes that
+miss on a cleared context or a swept page therefore share one fetch or one walk. A write that merges
+into such a walk before the sweep ends is in the drain set, and one that merges later leaves with a
+result read after the start. Writes in stage I, in the descriptor store, or waiting for a slot or a
+response are left out of the drain set because they look up afresh when they go on. The IOTLB match
+for "ASID and page" masks the VPN with the entry's leaf size. The walk cache match is every way for
+"all", the ASID for "ASID", and the ASID with a region that contains the page for "ASID and page".
 "Context" clears only the context cache.
 
 Context fetches
@@ -1201,14 +1208,21 @@ or fail line, and a run that cannot check its result fails.
        four misses in four 2 MB regions, and 40 misses under one 1 GB leaf. The reads outstanding must
        reach the 12 walk entries (4 for the four misses, and 1 under the leaf), and every table entry on
        the way is read once.
+   * - ``+test=sweep_merges``
+     - with 100-cycle table reads, one stream writing a page every other cycle through an invalidation
+       of all, of its page and of its context, with the page or the context changed before each. The
+       context must be read once until ``STATUS`` bit 2 reads 0 (none for the page) and at most once
+       in the 400 cycles after, each entry on the page's path once (none for the context), never more
+       than one read outstanding, and no read 400 to 600 cycles after completion.
 
 ``make -f tb/tb.mk bench-fault RUN=drain_park`` (or any other run in ``BENCH_FAULTS`` of ``tb/tb.mk``)
 applies the run's fault from ``tests/cases/`` to a copy of the RTL, and passes only when the run passes
 on the RTL and fails on the copy. ``make -f tb/tb.mk bench-faults`` does this for every such run. The
 sign-off command takes at most twelve runs, so the runs from ``drain_park`` on run under
 ``make -f tb/tb.mk bench`` and not in sign-off. The fault run repeats the cases of ``response_match``
-and ``replay_turns``, and the miss run those of ``region_walks``, so that sign-off's mutants meet them.
-The other runs are also repeated on the synthesized and final netlists.
+and ``replay_turns``, the miss run those of ``region_walks`` and the inval run those of
+``sweep_merges``, so that sign-off's mutants meet them. The other runs are also repeated on the
+synthesized and final netlists.
 
 A short four-state simulation in Icarus checks that no control output is unknown after reset, and a scan
 shift simulation flushes all 16 chains.

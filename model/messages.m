@@ -549,12 +549,15 @@ procedure start_page_walk(w: walk_t; p: page_t);
 begin
   undefine walk[w];
   walk[w].page := p;
-  walk[w].stale := inval.state = I_SWEEP;
+  walk[w].stale := false;
   walk[w].pre_response := false;
   for k: slot_t do
     walk[w].old_data[k] := false;
   end;
-  if walk_cache.valid & walk_cache.entry = L2_TABLE then
+  -- during a sweep the probe waits until the walk cache is swept, which clears its one entry
+  if inval.state = I_SWEEP & inval.kind != INV_CONTEXT then
+    walk[w].state := W_L2_READ;
+  elsif walk_cache.valid & walk_cache.entry = L2_TABLE then
     walk[w].state := W_L1_READ;
   elsif walk_cache.valid & walk_cache.entry = L2_LEAF then
     walk[w].state := W_L2_DATA;
@@ -570,7 +573,7 @@ procedure start_context_fetch(w: walk_t; s: stream_t);
 begin
   undefine walk[w];
   walk[w].stream := s;
-  walk[w].stale := inval.state = I_SWEEP;
+  walk[w].stale := false;
   walk[w].pre_response := false;
   for k: slot_t do
     walk[w].old_data[k] := false;

@@ -468,7 +468,7 @@ begin
   else
     u.walk[w].stream := s;
   end;
-  u.walk[w].stale := u.inval.state = I_SWEEP;
+  u.walk[w].stale := false;
   u.walk[w].pre_response := false;
   allocated_now[w] := true;
 end;
@@ -1124,11 +1124,6 @@ begin
         if u.pb[i].valid & u.pb[i].state != PARK & u.pb[i].state != SLOT_WAIT then
           u.pb[i].drain := true;
         end;
-      end;
-    end;
-    for w: walk_t do
-      if u.walk[w].state != W_FREE then
-        u.walk[w].stale := true;
       end;
     end;
   case I_DRAIN:

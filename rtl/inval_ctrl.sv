@@ -20,9 +20,6 @@ module inval_ctrl
   output logic          ctx_clear_all,
   output logic [36:0]   ctx_clear_key,
 
-  // Walk table
-  output logic          sweeping,
-
   // IOTLB sweep
   output logic          sweep_read,
   output logic          sweep_write,
@@ -91,7 +88,6 @@ module inval_ctrl
     ctx_clear_all = inv_type == INV_ALL;
     ctx_clear_key = {inv_rid, inv_pv, inv_pv ? inv_pasid : 20'd0};
 
-    sweeping = inv_start || state_q == STATE_SWEEP || state_q == STATE_SNAPSHOT;
     drain_snapshot = state_q == STATE_SNAPSHOT;
 
     wc_inv_start = wc_start_q;

@@ -50,7 +50,6 @@ module walk_table
 
   // Invalidation and page responses
   input  logic                          inv_start,
-  input  logic                          sweeping,
   input  logic                          prs_success,
 
   // Narrowing told to the waiting writes
@@ -390,7 +389,7 @@ module walk_table
 
       stale_next[e] = stale_q[e];
       if (alloc_vec[0][e] || alloc_vec[1][e])
-        stale_next[e] = inv_start || sweeping;
+        stale_next[e] = inv_start;
       else if (inv_start && state_q[e] != ENTRY_FREE)
         stale_next[e] = 1'b1;
     end

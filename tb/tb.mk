@@ -27,7 +27,8 @@ TB_RUNS := \
     slots_full:+test=slots_full \
     response_match:+test=response_match \
     replay_turns:+test=replay_turns \
-    region_walks:+test=region_walks
+    region_walks:+test=region_walks \
+    sweep_merges:+test=sweep_merges
 
 # Runs that each have a fault patch in tests/cases/ of the same name
 BENCH_FAULTS := drain_park slots_full response_match replay_turns

@@ -1775,6 +1775,7 @@
 
       inval_waits_for_walks();
       inval_waits_for_pipeline();
+      sweep_merges();
 
       note("inval: INV_CMD while an invalidation is busy");
       reg_write(INV_ASID, 32'h0B1);
@@ -1929,6 +1930,114 @@
       if (in_time && (stream_inside(miss) || stream_inside(hit) || stream_inside(behind)))
         fail("a write held in B, R or T when the sweep ended is still inside after the invalidation");
       drain(6000, "writes held in the pipeline");
+    endtask
+
+    // A stream writes one cached page every other cycle while an invalidation of all, of its page, and then
+    // of its context runs, with 100-cycle table reads. The page or the context changes before each
+    // command. The writes that miss during the sweep must share one fetch of the context and one walk of
+    // the page, with at most one more fetch once STATUS bit 2 reads 0, after which the stream hits again.
+    bit sweep_writing;
+    int sweep_peak;
+
+    task automatic sweep_merges();
+      stream_def s;
+      bit [35:0] page;
+      bit [51:0] path [4];
+      int        path_reads [4];
+      int        kinds [3];
+      string     names [3];
+      longint    context_mark;
+      longint    reads_mark;
+      int        fetches;
+      int        walks;
+      int        during;
+      int        after;
+      int        later;
+      string     twice;
+      note("inval: a stream writing through an invalidation's sweep, one fetch and one walk for its writes");
+      set_traffic(0, 100, 100, 4, 12, 100);
+      s = new_stream(1, 16'h0BD0, 1'b1, 20'h0_0BD0, 12'h0BD, 16'h0BD0);
+      page = {9'h0BD, 9'h013, 9'h024, 9'h035};
+      void'(map_4k(12'h0BD, page));
+      void'(send_stream(s, va_of(page)));
+      drain(3000, "sweep warm-up");
+      kinds = '{INV_ALL, INV_PAGE, INV_CONTEXT};
+      names = '{"all", "page", "context"};
+      set_traffic(0, 100, 100, 100, 100, 100);
+
+      foreach (kinds[round]) begin
+        // Write every other cycle, and watch the reads outstanding
+        sweep_writing = 1;
+        sweep_peak = 0;
+        fork
+          while (sweep_writing) begin
+            void'(send_stream(s, va_of(page)));
+            wait_clk(2);
+          end
+          while (sweep_writing) begin
+            @(posedge clk);
+            if (axi_outstanding > sweep_peak)
+              sweep_peak = axi_outstanding;
+          end
+        join_none
+        wait_clk(100);
+
+        // Move the page or change the domain, then invalidate
+        change_acquire();
+        if (kinds[round] != INV_CONTEXT)
+          remap(12'h0BD, page, 0);
+        if (kinds[round] != INV_PAGE) begin
+          s.domain = s.domain ^ 16'h0100;
+          model.set_context(s.key(), 1'b1, s.root, s.asid, s.domain, 11'd0, 48'd0, cycle);
+        end
+        for (int level = 4; level >= 1; level--) begin
+          path[level - 1] = word(s, page, level);
+          path_reads[level - 1] = model.reads_of(path[level - 1]);
+        end
+        context_mark = model.context_reads;
+        case (kinds[round])
+          INV_ALL: invalidate_all();
+          INV_PAGE: invalidate_page(12'h0BD, page);
+          default: invalidate_context(s);
+        endcase
+        change_lock = 0;
+        during = int'(model.context_reads - context_mark);
+        wait_clk(400);
+        after = int'(model.context_reads - context_mark) - during;
+        reads_mark = model.reads_total;
+        wait_clk(200);
+        later = int'(model.reads_total - reads_mark);
+        sweep_writing = 0;
+        drain(3000, "writes through the sweep");
+        note($sformatf("inval: %s, %0d context reads until STATUS bit 2 read 0, %0d in the 400 cycles after, at most %0d reads outstanding",
+                       names[round], during, after, sweep_peak));
+
+        // One fetch of a cleared context, and one read of each entry of a cleared path
+        fetches = kinds[round] == INV_PAGE ? 0 : 1;
+        walks = kinds[round] == INV_CONTEXT ? 0 : 1;
+        if (during != fetches || after > fetches)
+          fail($sformatf("invalidate %s: the written context was read %0d times until STATUS bit 2 read 0 and %0d times in the 400 cycles after, expected %0d until then and at most %0d after",
+                         names[round], during, after, fetches, fetches));
+        if (later != 0)
+          fail($sformatf("invalidate %s: %0d table or context reads 400 to 600 cycles after completion, expected none",
+                         names[round], later));
+        if (sweep_peak > 1)
+          fail($sformatf("invalidate %s: %0d reads outstanding for one stream's context and page, expected one at a time",
+                         names[round], sweep_peak));
+        twice = "";
+        for (int level = 4; level >= 1; level--)
+          if (model.reads_of(path[level - 1]) - path_reads[level - 1] != walks)
+            twice = {twice, $sformatf(" level %0d %0d times", level, model.reads_of(path[level - 1]) - path_reads[level - 1])};
+        if (twice != "")
+          fail($sformatf("invalidate %s: entries of the written page read%s, expected %0d each", names[round], twice, walks));
+      end
+      set_traffic(0, 100, 100, 4, 12, 100);
+    endtask
+
+    task automatic test_sweep_merges();
+      start(CTX_BASE_MAIN);
+      sweep_merges();
+      check_counters("sweep_merges");
     endtask
 
     // AXI error responses
@@ -3611,6 +3720,7 @@
         "response_match": test_response_match();
         "replay_turns": test_replay_turns();
         "region_walks": test_region_walks();
+        "sweep_merges": test_sweep_merges();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
