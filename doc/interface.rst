@@ -579,9 +579,10 @@ Where requests meet
      - it takes the filled translation; it is not walked again, unless an invalidation has started since
        the walk began
    * - a context fetch and another write of that context
-     - the write waits on the fetch, unless the fetch was in flight when an invalidation started; a
-       lookup in the cycle after the fetch ends, before the context cache is written, misses and
-       fetches the context again, and both fetches give the same result
+     - the write waits on the fetch, unless the fetch was in flight when an invalidation started. A
+       write of that context taken at either root port in the cycle of the fetch's last read beat or in
+       any of the four cycles after it misses and fetches the context again, unless it is held at
+       ingress. Both fetches give the same result
    * - an invalidation and a walk or context fetch in flight at its start
      - the walk's waiting writes take its result; it fills no cache and accepts no new write. A walk or
        fetch that starts later, during the sweep or after it, fills and accepts writes as usual

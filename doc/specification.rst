@@ -98,7 +98,8 @@ of the other port. It merges into a matching entry or allocates a free one. Port
 cycle, so port 1 merges into the entry that port 0 allocates. Two allocations in one cycle are
 possible. The compare is neither pipelined nor split over cycles, so no page is walked twice.
 
-Because the page is the leaf, the compare covers the widest leaf that the walk can still find:
+Because the page is the leaf, the compare covers the widest leaf that the walk can still find. An
+entry taken from the walk cache counts as read.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +108,10 @@ Because the page is the leaf, the compare covers the widest leaf that the walk c
      - VA bits compared
    * - level 3 not yet read
      - VA[47:30]
-   * - level 3 read, level 2 not yet read
+   * - level 3 read as a pointer, level 2 not yet read
      - VA[47:21]
+   * - level 2 read as a pointer, level 1 not yet read
+     - VA[47:12]
    * - leaf found
      - the leaf's own bits (4 KB: VA[47:12], 2 MB: VA[47:21], 1 GB: VA[47:30])
 
