@@ -1156,8 +1156,9 @@ or fail line, and a run that cannot check its result fails.
        and gives the activity for power.
    * - ``+test=miss``
      - more misses than walk entries in one bank, sequential 4 KB writes over 2 MB and 1 GB leaves with
-       table reads counted per leaf, two contexts that share an ASID and a table, and a cold start of 64
-       new streams. For the merge check, all 12 walk entries are held at their leaf reads, a new miss of
+       table reads counted per leaf, two contexts that share an ASID and a table, a cold start of 64
+       new streams, and 32 cached contexts with PV 0 looked up on both ports with PASID fields that are
+       not zero, which must make no context read. For the merge check, all 12 walk entries are held at their leaf reads, a new miss of
        every walk's page is sent, one of them in the cycle after its page took its entry, and each leaf
        must be read exactly once (``make merge-check``)
    * - ``+test=order``
@@ -1209,8 +1210,9 @@ or fail line, and a run that cannot check its result fails.
      - with 300-cycle table reads, 40 misses in 40 2 MB regions of one 1 GB region (level 3 pointer
        cached, then read from memory), 24 misses in one 2 MB region under a cached level 2 pointer,
        four misses in four 2 MB regions, and 40 misses under one 1 GB leaf. The reads outstanding must
-       reach the 12 walk entries (4 for the four misses, and 1 under the leaf), and every table entry on
-       the way is read once.
+       reach the 12 walk entries (4 for the four misses, and 1 under the leaf), every table entry on the
+       way is read once, and each burst must leave within its rounds of 12 walks, counted as their
+       reads plus 100 cycles a round and 150 cycles for the burst.
    * - ``+test=sweep_merges``
      - with 100-cycle table reads, one stream writing a page every other cycle through an invalidation
        of all, of its page and of its context, with the page or the context changed before each. The

@@ -372,6 +372,7 @@
       if (int'(model.context_reads) - contexts_mark != 8)
         fail($sformatf("8 new streams made %0d context reads, expected 8", int'(model.context_reads) - contexts_mark));
       context_capacity();
+      context_pasid_ignored();
       context_fill_edge();
       two_ways_each_bank(a, b);
       walks_in_flight(a, b);
@@ -424,6 +425,45 @@
       reads_made = int'(model.context_reads) - reads_mark;
       if (reads_made != 1)
         fail($sformatf("revisiting a replaced context made %0d context reads, expected 1", reads_made));
+    endtask
+
+    // Thirty-two contexts with PV 0 fill the context cache, and each is then looked up on both ports with
+    // PASID fields that are not zero, which a lookup with PV 0 must ignore in every entry.
+    task automatic context_pasid_ignored();
+      stream_def contexts [2][32];
+      bit [35:0] vpn;
+      int reads_mark;
+      int reads_made;
+      note("miss: 32 contexts with PV 0, looked up on both ports with other PASID fields");
+      invalidate_all();
+      vpn = {9'h0C7, 9'h031, 9'h052, 9'h073};
+      for (int i = 0; i < 32; i++)
+        for (int p = 0; p < 2; p++)
+          contexts[p][i] = new_stream(p, 16'h2C00 + 16'(i * 7), 1'b0, 20'h0, 12'h051, 16'h2C00 + 16'(i));
+
+      // Fetch each context alone, so that each takes its own entry
+      reads_mark = int'(model.context_reads);
+      for (int i = 0; i < 32; i++) begin
+        void'(send_stream(contexts[i % 2][i], va_of(vpn)));
+        drain(3000, "context fetch");
+      end
+      reads_made = int'(model.context_reads) - reads_mark;
+      if (reads_made != 32)
+        fail($sformatf("32 new contexts with PV 0 made %0d context reads, expected 32", reads_made));
+
+      // Look every context up on both ports, twice
+      reads_mark = int'(model.context_reads);
+      for (int n = 0; n < 2; n++)
+        for (int i = 0; i < 32; i++)
+          for (int p = 0; p < 2; p++)
+            void'(send_stream(contexts[p][i], va_of(vpn)));
+      drain(4000, "lookups of contexts with PV 0");
+      reads_made = int'(model.context_reads) - reads_mark;
+      if (reads_made != 0)
+        fail($sformatf("looking up 32 cached contexts with PV 0 and other PASID fields made %0d context reads, expected none",
+                       reads_made));
+      else
+        note("miss: every context with PV 0 hit on both ports");
     endtask
 
     // Fetches a new context and sends a second write of it a number of cycles after the fetch's last
@@ -748,9 +788,9 @@
     endtask
 
     // Sends the writes on both ports, one per port and cycle, and returns the most AXI reads that were
-    // outstanding before every write had left.
-    task automatic burst_peak(stream_def a, stream_def b, bit [35:0] pages [$], int limit, string what, output int peak);
-      int waited;
+    // outstanding before every write had left, and the cycles that took.
+    task automatic burst_peak(stream_def a, stream_def b, bit [35:0] pages [$], int limit, string what, output int peak,
+                              output int waited);
       wait_ports_empty();
       foreach (pages[k])
         void'(send_stream(k % 2 ? b : a, va_of(pages[k])));
@@ -767,6 +807,15 @@
                      what, pages.size(), waited, peak));
     endtask
 
+    // Fails when a burst outlasts its rounds of 12 walks: the 300-cycle reads of each round and those
+    // shared by all, 100 cycles a round for the walk starts, and 150 for the burst to arrive and leave.
+    task automatic in_rounds(int cycles, int rounds, int reads, int shared, string what);
+      int limit;
+      limit = (rounds * reads + shared) * 300 + rounds * 100 + 150;
+      if (cycles > limit)
+        fail($sformatf("%s took %0d cycles, more than %0d for %0d rounds of 12 walks", what, cycles, limit, rounds));
+    endtask
+
     // Misses in different 2 MB regions of one 1 GB region, with 300-cycle table reads. Each walk compares
     // VA[47:30] only until it has its level 3 pointer, and the misses that merged into it meanwhile must
     // then walk at once and not wait for its end. The same holds for 4 KB pages of one 2 MB region under
@@ -777,6 +826,7 @@
       bit [35:0] pages [$];
       longint mark;
       int peak;
+      int cycles;
       a = new_stream(0, 16'h0C10, 1'b1, 20'h0_0C10, 12'h0C1, 16'h0C10);
       b = new_stream(1, 16'h0C11, 1'b0, 20'h0, 12'h0C1, 16'h0C11);
       set_traffic(0, 100, 100, 4, 12, 100);
@@ -798,10 +848,11 @@
         void'(map_4k(12'h0C1, pages[k]));
       end
       mark = model.reads_total;
-      burst_peak(a, b, pages, 40000, "cached level 3 pointer", peak);
+      burst_peak(a, b, pages, 40000, "cached level 3 pointer", peak, cycles);
       if (peak < 12)
         fail($sformatf("40 misses under one cached level 3 pointer kept at most %0d reads outstanding, expected 12, one per walk entry",
                        peak));
+      in_rounds(cycles, 4, 2, 0, "40 misses under a cached level 3 pointer");
       expect_reads(mark, 80, "40 misses under a cached level 3 pointer, levels 2 and 1 each");
       expect_paths_once(a, pages, "40 misses under a cached level 3 pointer");
 
@@ -812,10 +863,11 @@
         void'(map_4k(12'h0C1, pages[k]));
       end
       mark = model.reads_total;
-      burst_peak(a, b, pages, 40000, "cached level 2 pointer", peak);
+      burst_peak(a, b, pages, 40000, "cached level 2 pointer", peak, cycles);
       if (peak < 12)
         fail($sformatf("24 misses under one cached level 2 pointer kept at most %0d reads outstanding, expected 12, one per walk entry",
                        peak));
+      in_rounds(cycles, 2, 1, 0, "24 misses under a cached level 2 pointer");
       expect_reads(mark, 24, "24 misses under a cached level 2 pointer, level 1 each");
       expect_paths_once(a, pages, "24 misses under a cached level 2 pointer");
 
@@ -826,10 +878,11 @@
         void'(map_4k(12'h0C1, pages[k]));
       end
       mark = model.reads_total;
-      burst_peak(a, b, pages, 40000, "level 3 pointer from memory", peak);
+      burst_peak(a, b, pages, 40000, "level 3 pointer from memory", peak, cycles);
       if (peak < 12)
         fail($sformatf("40 misses under one level 3 pointer read from memory kept at most %0d reads outstanding, expected 12",
                        peak));
+      in_rounds(cycles, 4, 2, 1, "40 misses under a level 3 pointer read from memory");
       expect_reads(mark, 81, "40 misses under a level 3 pointer read once, levels 2 and 1 each");
       expect_paths_once(a, pages, "40 misses under a level 3 pointer read from memory");
 
@@ -840,9 +893,10 @@
         void'(map_4k(12'h0C1, pages[k]));
       end
       mark = model.reads_total;
-      burst_peak(a, b, pages, 40000, "four 2 MB regions", peak);
+      burst_peak(a, b, pages, 40000, "four 2 MB regions", peak, cycles);
       if (peak != 4)
         fail($sformatf("four misses in four 2 MB regions kept at most %0d reads outstanding, expected 4", peak));
+      in_rounds(cycles, 1, 2, 0, "four misses in four 2 MB regions");
       expect_reads(mark, 8, "four misses in four 2 MB regions, levels 2 and 1 each");
 
       note("region: 40 misses in 40 2 MB regions of a 1 GB leaf");
@@ -851,9 +905,10 @@
       for (int k = 0; k < 40; k++)
         pages.push_back({9'h0C3, 9'h047, 9'(k * 7), 9'(9'h010 + k)});
       mark = model.reads_total;
-      burst_peak(a, b, pages, 40000, "1 GB leaf", peak);
+      burst_peak(a, b, pages, 40000, "1 GB leaf", peak, cycles);
       if (peak != 1)
         fail($sformatf("40 misses under one 1 GB leaf kept at most %0d reads outstanding, expected the one walk", peak));
+      in_rounds(cycles, 0, 0, 1, "40 misses under one 1 GB leaf");
       expect_reads(mark, 1, "40 misses under one 1 GB leaf, its level 3 entry once");
       set_traffic(0, 100, 100, 4, 12, 100);
     endtask
