@@ -99,7 +99,8 @@ of the other port. It merges into a matching entry or allocates a free one. Port
 cycle, so port 1 merges into the entry that port 0 allocates. Two allocations in one cycle are
 possible. The compare is neither pipelined nor split over cycles, so no page is walked twice.
 
-Because the page is the leaf, the compare covers the widest leaf that the walk can still find:
+Because the page is the leaf, the compare covers the widest leaf that the walk can still find. An
+entry taken from the walk cache counts as read.
 
 .. list-table::
    :header-rows: 1
@@ -108,13 +109,18 @@ Because the page is the leaf, the compare covers the widest leaf that the walk c
      - VA bits compared
    * - level 3 not yet read
      - VA[47:30]
-   * - level 3 read, level 2 not yet read
+   * - level 3 read as a pointer, level 2 not yet read
      - VA[47:21]
+   * - level 2 read as a pointer, level 1 not yet read
+     - VA[47:12]
    * - leaf found
      - the leaf's own bits (4 KB: VA[47:12], 2 MB: VA[47:21], 1 GB: VA[47:30])
 
-A context fetch merges only on an equal key. A merged write whose page the leaf does not cover is
-marked for re-lookup from B, and its own walk then finds the upper levels in the walk cache.
+A context fetch merges only on an equal key. A waiting write is marked for re-lookup from B as soon as
+the compare no longer covers its page, either when the walk narrows or when its leaf does not cover the
+page, and its own walk then finds the upper levels in the walk cache. The pending buffer hears of a
+narrowing one cycle after the walk table does, so that a write merged under the old width in that cycle
+is marked as well. A replay that waits in its descriptor entry is replayed when the walk ends.
 
 Walk entries
 ~~~~~~~~~~~~
@@ -306,11 +312,13 @@ Invalidation
 An invalidation command (all, context, ASID, or ASID and page) arrives from the AHB side with its
 arguments and runs as follows:
 
-#. At the start, every active walk entry is marked stale and merges into filled entries are barred. The
-   matching context cache entries are cleared together in the next cycle.
+#. At the start, every active walk entry, including one allocated in that cycle, is marked stale and
+   merges into filled entries are barred. The matching context cache entries are cleared together in
+   the next cycle.
 #. The IOTLB banks and the walk cache are swept in parallel. For each set, both ways are read in one
    cycle and the matching ways are written invalid in the next, two cycles a set. The command "all"
-   may skip the reads. Walk entries allocated during the sweep are stale.
+   may skip the reads. From the second cycle after the start until its sweep ends, the walk cache holds
+   every probe and drops every fill.
 #. When the sweep ends, the drain set is taken: the writes in B, R and T of both ports, in the egress
    queues and output registers, and every pending-buffer entry that is not ``SLOT_WAIT`` or ``PARK``.
 #. The invalidation completes when every write of the drain set has left, and the AHB side is
@@ -320,10 +328,15 @@ arguments and runs as follows:
    other (Protocol models, Protocol faults in the rules).
 
 A stale walk fills neither the IOTLB nor the walk cache nor the context cache and accepts no merges,
-but its waiters still take its result. Writes in stage I, in the descriptor store, or waiting for a slot
-or a response are left out of the drain set because they look up afresh when they go on. The IOTLB
-match for "ASID and page" masks the VPN with the entry's leaf size. The walk cache match is every way
-for "all", the ASID for "ASID", and the ASID with a region that contains the page for "ASID and page".
+but its waiters still take its result. A walk or context fetch allocated after the start is not stale.
+It probes the walk cache only after the walk cache's sweep and reads memory after software has changed
+the tables, so it fills and takes merges as usual, during the sweep and after it. All the writes that
+miss on a cleared context or a swept page therefore share one fetch or one walk. A write that merges
+into such a walk before the sweep ends is in the drain set, and one that merges later leaves with a
+result read after the start. Writes in stage I, in the descriptor store, or waiting for a slot or a
+response are left out of the drain set because they look up afresh when they go on. The IOTLB match
+for "ASID and page" masks the VPN with the entry's leaf size. The walk cache match is every way for
+"all", the ASID for "ASID", and the ASID with a region that contains the page for "ASID and page".
 "Context" clears only the context cache.
 
 Context fetches
@@ -1157,8 +1170,9 @@ or fail line, and a run that cannot check its result fails.
        and gives the activity for power.
    * - ``+test=miss``
      - more misses than walk entries in one bank, sequential 4 KB writes over 2 MB and 1 GB leaves with
-       table reads counted per leaf, two contexts that share an ASID and a table, and a cold start of 64
-       new streams. For the merge check, all 12 walk entries are held at their leaf reads, a new miss of
+       table reads counted per leaf, two contexts that share an ASID and a table, a cold start of 64
+       new streams, and 32 cached contexts with PV 0 looked up on both ports with PASID fields that are
+       not zero, which must make no context read. For the merge check, all 12 walk entries are held at their leaf reads, a new miss of
        every walk's page is sent, one of them in the cycle after its page took its entry, and each leaf
        must be read exactly once (``make merge-check``)
    * - ``+test=order``
@@ -1214,14 +1228,28 @@ or fail line, and a run that cannot check its result fails.
        Then one stream writes every cycle through a fault that is refused (code 2), and from 2000 to
        4000 cycles after the refusal no write of it may leave faulted and at least 1,900 must leave
        translated.
+   * - ``+test=region_walks``
+     - with 300-cycle table reads, 40 misses in 40 2 MB regions of one 1 GB region (level 3 pointer
+       cached, then read from memory), 24 misses in one 2 MB region under a cached level 2 pointer,
+       four misses in four 2 MB regions, and 40 misses under one 1 GB leaf. The reads outstanding must
+       reach the 12 walk entries (4 for the four misses, and 1 under the leaf), every table entry on the
+       way is read once, and each burst must leave within its rounds of 12 walks, counted as their
+       reads plus 100 cycles a round and 150 cycles for the burst.
+   * - ``+test=sweep_merges``
+     - with 100-cycle table reads, one stream writing a page every other cycle through an invalidation
+       of all, of its page and of its context, with the page or the context changed before each. The
+       context must be read once until ``STATUS`` bit 2 reads 0 (none for the page) and at most once
+       in the 400 cycles after, each entry on the page's path once (none for the context), never more
+       than one read outstanding, and no read 400 to 600 cycles after completion.
 
 ``make -f tb/tb.mk bench-fault RUN=drain_park`` (or any other run in ``BENCH_FAULTS`` of ``tb/tb.mk``)
 applies the run's fault from ``tests/cases/`` to a copy of the RTL, and passes only when the run passes
 on the RTL and fails on the copy. ``make -f tb/tb.mk bench-faults`` does this for every such run. The
-sign-off command takes at most twelve runs, so these four and ``slot_free`` run under
+sign-off command takes at most twelve runs, so the runs from ``drain_park`` on run under
 ``make -f tb/tb.mk bench`` and not in sign-off. The fault run repeats the cases of ``response_match``,
-``replay_turns`` and ``slot_free``, so that sign-off's mutants meet them. The other runs are also
-repeated on the synthesized and final netlists.
+``replay_turns`` and ``slot_free``, the miss run those of ``region_walks`` and the inval run those of
+``sweep_merges``, so that sign-off's mutants meet them. The other runs are also repeated on the
+synthesized and final netlists.
 
 A short four-state simulation in Icarus checks that no control output is unknown after reset, and a scan
 shift simulation flushes all 16 chains.

@@ -475,7 +475,7 @@ begin
   else
     u.walk[w].stream := s;
   end;
-  u.walk[w].stale := u.inval.state = I_SWEEP;
+  u.walk[w].stale := false;
   u.walk[w].pre_response := false;
   allocated_now[w] := true;
 end;
@@ -593,6 +593,16 @@ begin
         end;
       end;
     case W_NARROW:
+      -- a cycle after the compare narrows, waiters of the other page look up again
+      if prev.walk[w].kind = PAGE_WALK then
+        for i: pb_t do
+          if u.pb[i].valid & u.pb[i].state = WAIT_WALK & u.pb[i].walk = w &
+             write_page[u.pb[i].write] != prev.walk[w].page then
+            undefine u.pb[i].walk;
+            u.pb[i].state := RELOOKUP;
+          end;
+        end;
+      end;
       if advance then
         u.walk[w].state := W_DONE;
       end;
@@ -1121,11 +1131,6 @@ begin
         if u.pb[i].valid & u.pb[i].state != PARK & u.pb[i].state != SLOT_WAIT then
           u.pb[i].drain := true;
         end;
-      end;
-    end;
-    for w: walk_t do
-      if u.walk[w].state != W_FREE then
-        u.walk[w].stale := true;
       end;
     end;
   case I_DRAIN:

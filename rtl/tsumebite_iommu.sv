@@ -177,7 +177,6 @@ module tsumebite_iommu
   logic         ctx_clear_valid;
   logic         ctx_clear_all;
   logic [36:0]  ctx_clear_key;
-  logic         sweeping;
   logic         sweep_read;
   logic         sweep_write;
   logic [6:0]   sweep_set;
@@ -209,7 +208,6 @@ module tsumebite_iommu
     .ctx_clear_valid (ctx_clear_valid),
     .ctx_clear_all   (ctx_clear_all),
     .ctx_clear_key   (ctx_clear_key),
-    .sweeping        (sweeping),
     .sweep_read      (sweep_read),
     .sweep_write     (sweep_write),
     .sweep_set       (sweep_set),
@@ -620,6 +618,9 @@ module tsumebite_iommu
   logic                          narrow_valid;
   logic [WALK_INDEX_WIDTH-1:0]   narrow_index;
   logic [1:0]                    narrow_width;
+  logic                          narrowed_valid;
+  logic [WALK_INDEX_WIDTH-1:0]   narrowed_index;
+  logic [1:0]                    narrowed_width;
   logic                          done_valid;
   logic [WALK_INDEX_WIDTH-1:0]   done_index;
   logic [2:0]                    done_status;
@@ -670,8 +671,10 @@ module tsumebite_iommu
     .done_asid          (done_asid),
     .done_root          (done_root),
     .inv_start          (inv_start),
-    .sweeping           (sweeping),
     .prs_success        (prs_success),
+    .narrowed_valid     (narrowed_valid),
+    .narrowed_index     (narrowed_index),
+    .narrowed_width     (narrowed_width),
     .wdone_valid        (wdone_valid),
     .wdone_index        (wdone_index),
     .wdone_status       (wdone_status),
@@ -797,6 +800,9 @@ module tsumebite_iommu
     .wdone_domain    (wdone_domain),
     .wdone_asid      (wdone_asid),
     .wdone_root      (wdone_root),
+    .narrowed_valid  (narrowed_valid),
+    .narrowed_index  (narrowed_index),
+    .narrowed_width  (narrowed_width),
     .slot_busy       (slot_busy),
     .slot_stream     (slot_stream),
     .slot_req_valid  (slot_req_valid),

@@ -50,8 +50,12 @@ module walk_table
 
   // Invalidation and page responses
   input  logic                          inv_start,
-  input  logic                          sweeping,
   input  logic                          prs_success,
+
+  // Narrowing told to the waiting writes
+  output logic                          narrowed_valid,
+  output logic [WALK_INDEX_WIDTH-1:0]   narrowed_index,
+  output logic [1:0]                    narrowed_width,
 
   // Walk end broadcast
   output logic                          wdone_valid,
@@ -385,7 +389,7 @@ module walk_table
 
       stale_next[e] = stale_q[e];
       if (alloc_vec[0][e] || alloc_vec[1][e])
-        stale_next[e] = inv_start || sweeping;
+        stale_next[e] = inv_start;
       else if (inv_start && state_q[e] != ENTRY_FREE)
         stale_next[e] = 1'b1;
     end
@@ -450,6 +454,22 @@ module walk_table
   always_ff @(posedge clk) begin
     for (int e = 0; e < WALKS; e++)
       width_q[e] <= width_next[e];
+  end
+
+  // Tell the pending buffer of each narrowing a cycle late, once the last write merged under the old
+  // width is in the buffer, so that it looks up again every waiter the new width leaves out
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      narrowed_valid <= 1'b0;
+    else
+      narrowed_valid <= narrow_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (narrow_valid) begin
+      narrowed_index <= narrow_index;
+      narrowed_width <= narrow_width;
+    end
   end
 
   // Load entry keys and results through gated clocks

@@ -372,10 +372,12 @@
       if (int'(model.context_reads) - contexts_mark != 8)
         fail($sformatf("8 new streams made %0d context reads, expected 8", int'(model.context_reads) - contexts_mark));
       context_capacity();
+      context_pasid_ignored();
       context_fill_edge();
       two_ways_each_bank(a, b);
       walks_in_flight(a, b);
       fills_of_one_set(a, b);
+      region_walks();
       check_counters("miss");
     endtask
 
@@ -423,6 +425,45 @@
       reads_made = int'(model.context_reads) - reads_mark;
       if (reads_made != 1)
         fail($sformatf("revisiting a replaced context made %0d context reads, expected 1", reads_made));
+    endtask
+
+    // Thirty-two contexts with PV 0 fill the context cache, and each is then looked up on both ports with
+    // PASID fields that are not zero, which a lookup with PV 0 must ignore in every entry.
+    task automatic context_pasid_ignored();
+      stream_def contexts [2][32];
+      bit [35:0] vpn;
+      int reads_mark;
+      int reads_made;
+      note("miss: 32 contexts with PV 0, looked up on both ports with other PASID fields");
+      invalidate_all();
+      vpn = {9'h0C7, 9'h031, 9'h052, 9'h073};
+      for (int i = 0; i < 32; i++)
+        for (int p = 0; p < 2; p++)
+          contexts[p][i] = new_stream(p, 16'h2C00 + 16'(i * 7), 1'b0, 20'h0, 12'h051, 16'h2C00 + 16'(i));
+
+      // Fetch each context alone, so that each takes its own entry
+      reads_mark = int'(model.context_reads);
+      for (int i = 0; i < 32; i++) begin
+        void'(send_stream(contexts[i % 2][i], va_of(vpn)));
+        drain(3000, "context fetch");
+      end
+      reads_made = int'(model.context_reads) - reads_mark;
+      if (reads_made != 32)
+        fail($sformatf("32 new contexts with PV 0 made %0d context reads, expected 32", reads_made));
+
+      // Look every context up on both ports, twice
+      reads_mark = int'(model.context_reads);
+      for (int n = 0; n < 2; n++)
+        for (int i = 0; i < 32; i++)
+          for (int p = 0; p < 2; p++)
+            void'(send_stream(contexts[p][i], va_of(vpn)));
+      drain(4000, "lookups of contexts with PV 0");
+      reads_made = int'(model.context_reads) - reads_mark;
+      if (reads_made != 0)
+        fail($sformatf("looking up 32 cached contexts with PV 0 and other PASID fields made %0d context reads, expected none",
+                       reads_made));
+      else
+        note("miss: every context with PV 0 hit on both ports");
     endtask
 
     // Fetches a new context and sends a second write of it a number of cycles after the fetch's last
@@ -744,6 +785,138 @@
                      $sformatf("page under the %s level %0d entry filled into set %h", order, level, set));
           end
         end
+    endtask
+
+    // Sends the writes on both ports, one per port and cycle, and returns the most AXI reads that were
+    // outstanding before every write had left, and the cycles that took.
+    task automatic burst_peak(stream_def a, stream_def b, bit [35:0] pages [$], int limit, string what, output int peak,
+                              output int waited);
+      wait_ports_empty();
+      foreach (pages[k])
+        void'(send_stream(k % 2 ? b : a, va_of(pages[k])));
+      peak = 0;
+      waited = 0;
+      while (!idle() && waited < limit) begin
+        @(posedge clk);
+        waited++;
+        if (axi_outstanding > peak)
+          peak = axi_outstanding;
+      end
+      drain(1000, what);
+      note($sformatf("region: %s, %0d writes left %0d cycles after the first, at most %0d reads outstanding",
+                     what, pages.size(), waited, peak));
+    endtask
+
+    // Fails when a burst outlasts its rounds of 12 walks: the 300-cycle reads of each round and those
+    // shared by all, 100 cycles a round for the walk starts, and 150 for the burst to arrive and leave.
+    task automatic in_rounds(int cycles, int rounds, int reads, int shared, string what);
+      int limit;
+      limit = (rounds * reads + shared) * 300 + rounds * 100 + 150;
+      if (cycles > limit)
+        fail($sformatf("%s took %0d cycles, more than %0d for %0d rounds of 12 walks", what, cycles, limit, rounds));
+    endtask
+
+    // Misses in different 2 MB regions of one 1 GB region, with 300-cycle table reads. Each walk compares
+    // VA[47:30] only until it has its level 3 pointer, and the misses that merged into it meanwhile must
+    // then walk at once and not wait for its end. The same holds for 4 KB pages of one 2 MB region under
+    // a cached level 2 pointer. Misses under a 1 GB leaf must all wait on the one walk that reads it.
+    task automatic region_walks();
+      stream_def a;
+      stream_def b;
+      bit [35:0] pages [$];
+      longint mark;
+      int peak;
+      int cycles;
+      a = new_stream(0, 16'h0C10, 1'b1, 20'h0_0C10, 12'h0C1, 16'h0C10);
+      b = new_stream(1, 16'h0C11, 1'b0, 20'h0, 12'h0C1, 16'h0C11);
+      set_traffic(0, 100, 100, 4, 12, 100);
+
+      // Cache the contexts, the level 4 entry, and the level 3 entry and one level 2 entry of region 045
+      pages.push_back({9'h0C3, 9'h045, 9'h1FF, 9'h000});
+      pages.push_back({9'h0C3, 9'h045, 9'h1F0, 9'h000});
+      foreach (pages[k])
+        void'(map_4k(12'h0C1, pages[k]));
+      void'(send_stream(a, va_of(pages[0])));
+      void'(send_stream(b, va_of(pages[1])));
+      drain(3000, "region warm-up");
+      set_traffic(0, 100, 100, 300, 300, 100);
+
+      note("region: 40 misses in 40 2 MB regions, level 3 pointer in the walk cache");
+      pages.delete();
+      for (int k = 0; k < 40; k++) begin
+        pages.push_back({9'h0C3, 9'h045, 9'(k), 9'(9'h00A + k)});
+        void'(map_4k(12'h0C1, pages[k]));
+      end
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "cached level 3 pointer", peak, cycles);
+      if (peak < 12)
+        fail($sformatf("40 misses under one cached level 3 pointer kept at most %0d reads outstanding, expected 12, one per walk entry",
+                       peak));
+      in_rounds(cycles, 4, 2, 0, "40 misses under a cached level 3 pointer");
+      expect_reads(mark, 80, "40 misses under a cached level 3 pointer, levels 2 and 1 each");
+      expect_paths_once(a, pages, "40 misses under a cached level 3 pointer");
+
+      note("region: 24 misses of 4 KB pages in one 2 MB region, level 2 pointer in the walk cache");
+      pages.delete();
+      for (int k = 0; k < 24; k++) begin
+        pages.push_back({9'h0C3, 9'h045, 9'h1F0, 9'(9'h001 + k * 3)});
+        void'(map_4k(12'h0C1, pages[k]));
+      end
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "cached level 2 pointer", peak, cycles);
+      if (peak < 12)
+        fail($sformatf("24 misses under one cached level 2 pointer kept at most %0d reads outstanding, expected 12, one per walk entry",
+                       peak));
+      in_rounds(cycles, 2, 1, 0, "24 misses under a cached level 2 pointer");
+      expect_reads(mark, 24, "24 misses under a cached level 2 pointer, level 1 each");
+      expect_paths_once(a, pages, "24 misses under a cached level 2 pointer");
+
+      note("region: 40 misses in 40 2 MB regions, level 3 pointer read from memory");
+      pages.delete();
+      for (int k = 0; k < 40; k++) begin
+        pages.push_back({9'h0C3, 9'h046, 9'(9'h040 + k), 9'(9'h00B + k)});
+        void'(map_4k(12'h0C1, pages[k]));
+      end
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "level 3 pointer from memory", peak, cycles);
+      if (peak < 12)
+        fail($sformatf("40 misses under one level 3 pointer read from memory kept at most %0d reads outstanding, expected 12",
+                       peak));
+      in_rounds(cycles, 4, 2, 1, "40 misses under a level 3 pointer read from memory");
+      expect_reads(mark, 81, "40 misses under a level 3 pointer read once, levels 2 and 1 each");
+      expect_paths_once(a, pages, "40 misses under a level 3 pointer read from memory");
+
+      note("region: four misses in four 2 MB regions, sent together");
+      pages.delete();
+      for (int k = 0; k < 4; k++) begin
+        pages.push_back({9'h0C3, 9'h045, 9'(9'h100 + k * 9), 9'h033});
+        void'(map_4k(12'h0C1, pages[k]));
+      end
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "four 2 MB regions", peak, cycles);
+      if (peak != 4)
+        fail($sformatf("four misses in four 2 MB regions kept at most %0d reads outstanding, expected 4", peak));
+      in_rounds(cycles, 1, 2, 0, "four misses in four 2 MB regions");
+      expect_reads(mark, 8, "four misses in four 2 MB regions, levels 2 and 1 each");
+
+      note("region: 40 misses in 40 2 MB regions of a 1 GB leaf");
+      pages.delete();
+      void'(map_large(12'h0C1, {9'h0C3, 9'h047, 9'h000, 9'h000}, 2));
+      for (int k = 0; k < 40; k++)
+        pages.push_back({9'h0C3, 9'h047, 9'(k * 7), 9'(9'h010 + k)});
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, "1 GB leaf", peak, cycles);
+      if (peak != 1)
+        fail($sformatf("40 misses under one 1 GB leaf kept at most %0d reads outstanding, expected the one walk", peak));
+      in_rounds(cycles, 0, 0, 1, "40 misses under one 1 GB leaf");
+      expect_reads(mark, 1, "40 misses under one 1 GB leaf, its level 3 entry once");
+      set_traffic(0, 100, 100, 4, 12, 100);
+    endtask
+
+    task automatic test_region_walks();
+      start(CTX_BASE_MAIN);
+      region_walks();
+      check_counters("region_walks");
     endtask
 
     // Random mix of streams and pages
@@ -1881,6 +2054,7 @@
 
       inval_waits_for_walks();
       inval_waits_for_pipeline();
+      sweep_merges();
 
       note("inval: INV_CMD while an invalidation is busy");
       reg_write(INV_ASID, 32'h0B1);
@@ -2035,6 +2209,114 @@
       if (in_time && (stream_inside(miss) || stream_inside(hit) || stream_inside(behind)))
         fail("a write held in B, R or T when the sweep ended is still inside after the invalidation");
       drain(6000, "writes held in the pipeline");
+    endtask
+
+    // A stream writes one cached page every other cycle while an invalidation of all, of its page, and then
+    // of its context runs, with 100-cycle table reads. The page or the context changes before each
+    // command. The writes that miss during the sweep must share one fetch of the context and one walk of
+    // the page, with at most one more fetch once STATUS bit 2 reads 0, after which the stream hits again.
+    bit sweep_writing;
+    int sweep_peak;
+
+    task automatic sweep_merges();
+      stream_def s;
+      bit [35:0] page;
+      bit [51:0] path [4];
+      int        path_reads [4];
+      int        kinds [3];
+      string     names [3];
+      longint    context_mark;
+      longint    reads_mark;
+      int        fetches;
+      int        walks;
+      int        during;
+      int        after;
+      int        later;
+      string     twice;
+      note("inval: a stream writing through an invalidation's sweep, one fetch and one walk for its writes");
+      set_traffic(0, 100, 100, 4, 12, 100);
+      s = new_stream(1, 16'h0BD0, 1'b1, 20'h0_0BD0, 12'h0BD, 16'h0BD0);
+      page = {9'h0BD, 9'h013, 9'h024, 9'h035};
+      void'(map_4k(12'h0BD, page));
+      void'(send_stream(s, va_of(page)));
+      drain(3000, "sweep warm-up");
+      kinds = '{INV_ALL, INV_PAGE, INV_CONTEXT};
+      names = '{"all", "page", "context"};
+      set_traffic(0, 100, 100, 100, 100, 100);
+
+      foreach (kinds[round]) begin
+        // Write every other cycle, and watch the reads outstanding
+        sweep_writing = 1;
+        sweep_peak = 0;
+        fork
+          while (sweep_writing) begin
+            void'(send_stream(s, va_of(page)));
+            wait_clk(2);
+          end
+          while (sweep_writing) begin
+            @(posedge clk);
+            if (axi_outstanding > sweep_peak)
+              sweep_peak = axi_outstanding;
+          end
+        join_none
+        wait_clk(100);
+
+        // Move the page or change the domain, then invalidate
+        change_acquire();
+        if (kinds[round] != INV_CONTEXT)
+          remap(12'h0BD, page, 0);
+        if (kinds[round] != INV_PAGE) begin
+          s.domain = s.domain ^ 16'h0100;
+          model.set_context(s.key(), 1'b1, s.root, s.asid, s.domain, 11'd0, 48'd0, cycle);
+        end
+        for (int level = 4; level >= 1; level--) begin
+          path[level - 1] = word(s, page, level);
+          path_reads[level - 1] = model.reads_of(path[level - 1]);
+        end
+        context_mark = model.context_reads;
+        case (kinds[round])
+          INV_ALL: invalidate_all();
+          INV_PAGE: invalidate_page(12'h0BD, page);
+          default: invalidate_context(s);
+        endcase
+        change_lock = 0;
+        during = int'(model.context_reads - context_mark);
+        wait_clk(400);
+        after = int'(model.context_reads - context_mark) - during;
+        reads_mark = model.reads_total;
+        wait_clk(200);
+        later = int'(model.reads_total - reads_mark);
+        sweep_writing = 0;
+        drain(3000, "writes through the sweep");
+        note($sformatf("inval: %s, %0d context reads until STATUS bit 2 read 0, %0d in the 400 cycles after, at most %0d reads outstanding",
+                       names[round], during, after, sweep_peak));
+
+        // One fetch of a cleared context, and one read of each entry of a cleared path
+        fetches = kinds[round] == INV_PAGE ? 0 : 1;
+        walks = kinds[round] == INV_CONTEXT ? 0 : 1;
+        if (during != fetches || after > fetches)
+          fail($sformatf("invalidate %s: the written context was read %0d times until STATUS bit 2 read 0 and %0d times in the 400 cycles after, expected %0d until then and at most %0d after",
+                         names[round], during, after, fetches, fetches));
+        if (later != 0)
+          fail($sformatf("invalidate %s: %0d table or context reads 400 to 600 cycles after completion, expected none",
+                         names[round], later));
+        if (sweep_peak > 1)
+          fail($sformatf("invalidate %s: %0d reads outstanding for one stream's context and page, expected one at a time",
+                         names[round], sweep_peak));
+        twice = "";
+        for (int level = 4; level >= 1; level--)
+          if (model.reads_of(path[level - 1]) - path_reads[level - 1] != walks)
+            twice = {twice, $sformatf(" level %0d %0d times", level, model.reads_of(path[level - 1]) - path_reads[level - 1])};
+        if (twice != "")
+          fail($sformatf("invalidate %s: entries of the written page read%s, expected %0d each", names[round], twice, walks));
+      end
+      set_traffic(0, 100, 100, 4, 12, 100);
+    endtask
+
+    task automatic test_sweep_merges();
+      start(CTX_BASE_MAIN);
+      sweep_merges();
+      check_counters("sweep_merges");
     endtask
 
     // AXI error responses
@@ -3724,6 +4006,8 @@
         "response_match": test_response_match();
         "replay_turns": test_replay_turns();
         "slot_free": test_slot_free();
+        "region_walks": test_region_walks();
+        "sweep_merges": test_sweep_merges();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
