@@ -68,7 +68,12 @@ set_dont_use $slvt_cells
 # the limit, 893 of them among the routed ones.
 set drv_margin 20
 global_route -start_incremental
-repair_design -slew_margin $drv_margin -cap_margin $drv_margin
+# The first repair also buffers every net longer than 100 um. On the global routes the resizer judges long
+# nets repaired that routing then takes over the limit, and on run 030's repaired tree the bound took
+# the pins over the limit on the global routes from 462 to 14 (713 buffers), and setup after the stage
+# from -52.6 to -47.3 ps and hold at FF from +2.2 to +6.3 ps. With the bound on the second repair as well,
+# after the timing repairs, setup fell to -85.0 ps.
+repair_design -slew_margin $drv_margin -cap_margin $drv_margin -max_wire_length 100
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE)
 repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 3 -max_iterations 150 -skip_last_gasp -verbose
