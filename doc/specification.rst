@@ -120,7 +120,9 @@ A context fetch merges only on an equal key. A waiting write is marked for re-lo
 the compare no longer covers its page, either when the walk narrows or when its leaf does not cover the
 page, and its own walk then finds the upper levels in the walk cache. The pending buffer hears of a
 narrowing one cycle after the walk table does, so that a write merged under the old width in that cycle
-is marked as well. A replay that waits in its descriptor entry is replayed when the walk ends.
+is marked as well. The fault park hears of it in the same cycle, and a replay that waits on the walk
+in its descriptor entry is replayed at once when the compare no longer covers its page, or otherwise
+when the walk ends.
 
 Walk entries
 ~~~~~~~~~~~~
@@ -276,7 +278,7 @@ register, so the context cache is compared again. The outcome is reported from T
      - the write leaves, the head is freed, the next one is replayed
    * - context or translation miss
      - the slot waits on that walk index, with the write kept in its descriptor entry and never in the
-       pending buffer, and replays the same head when the walk ends
+       pending buffer, and replays the same head when the walk ends or narrows past its page
    * - fault on the requested page
      - the write is replayed with the forced status faulted
    * - fault on another page
@@ -1234,7 +1236,10 @@ or fail line, and a run that cannot check its result fails.
        four misses in four 2 MB regions, and 40 misses under one 1 GB leaf. The reads outstanding must
        reach the 12 walk entries (4 for the four misses, and 1 under the leaf), every table entry on the
        way is read once, and each burst must leave within its rounds of 12 walks, counted as their
-       reads plus 100 cycles a round and 150 cycles for the burst.
+       reads plus 100 cycles a round and 150 cycles for the burst. Then 24 faulted pages in 24 2 MB
+       regions, each answered with success while a miss of the other port in another 2 MB region is
+       sent 0 to 23 cycles after the response. Every replay must leave within 1,000 cycles of its
+       response.
    * - ``+test=sweep_merges``
      - with 100-cycle table reads, one stream writing a page every other cycle through an invalidation
        of all, of its page and of its context, with the page or the context changed before each. The

@@ -602,6 +602,12 @@ begin
             u.pb[i].state := RELOOKUP;
           end;
         end;
+        -- and a replay waiting on it in its descriptor entry is replayed
+        if u.slot.state = S_WAIT_WALK & u.slot.walk = w & u.slot.count > 0 &
+           write_page[u.slot.list[0]] != prev.walk[w].page then
+          undefine u.slot.walk;
+          u.slot.state := S_REPLAY;
+        end;
       end;
       if advance then
         u.walk[w].state := W_DONE;

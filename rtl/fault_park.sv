@@ -44,6 +44,12 @@ module fault_park
   input  logic [2*SLOT_BITS-1:0]        rpl_slot,
   input  logic [3:0]                    rpl_kind,
   input  logic [2*WALK_INDEX_WIDTH-1:0] rpl_walk,
+  input  logic [1:0]                    rpl_same_2m,
+  input  logic [1:0]                    rpl_same_4k,
+
+  input  logic                          narrowed_valid,
+  input  logic [WALK_INDEX_WIDTH-1:0]   narrowed_index,
+  input  logic [1:0]                    narrowed_width,
 
   input  logic                          wdone_valid,
   input  logic [WALK_INDEX_WIDTH-1:0]   wdone_index,
@@ -91,6 +97,8 @@ module fault_park
   logic [2*SLOT_BITS-1:0]      outcome_slot;
   logic [3:0]                  outcome_kind;
   logic [2*WALK_INDEX_WIDTH-1:0] outcome_walk;
+  logic [1:0]                  outcome_same_2m;
+  logic [1:0]                  outcome_same_4k;
   logic                        done_valid;
   logic [WALK_INDEX_WIDTH-1:0] done_index;
   logic [2:0]                  done_status;
@@ -104,6 +112,8 @@ module fault_park
   logic                        slot_fail [SLOTS];
   logic [1:0]                  slot_force [SLOTS];
   logic [WALK_INDEX_WIDTH-1:0] slot_walk [SLOTS];
+  logic [SLOTS-1:0]            slot_same_2m;
+  logic [SLOTS-1:0]            slot_same_4k;
   logic [INDEX_BITS-1:0]       slot_head [SLOTS];
   logic [INDEX_BITS-1:0]       slot_tail [SLOTS];
   logic [STREAM_BITS-1:0]      slot_stream_id [SLOTS];
@@ -131,6 +141,9 @@ module fault_park
   logic [SLOTS-1:0]            rpl_left;
   logic [SLOTS-1:0]            rpl_wait;
   logic [WALK_INDEX_WIDTH-1:0] rpl_wait_walk [SLOTS];
+  logic [SLOTS-1:0]            rpl_wait_2m;
+  logic [SLOTS-1:0]            rpl_wait_4k;
+  logic [SLOTS-1:0]            narrow_leave;
   logic [SLOTS-1:0]            walk_end;
   logic [SLOTS-1:0]            walk_request;
   logic [1:0]                  walk_force [SLOTS];
@@ -307,6 +320,8 @@ module fault_park
     outcome_slot <= rpl_slot;
     outcome_kind <= rpl_kind;
     outcome_walk <= rpl_walk;
+    outcome_same_2m <= rpl_same_2m;
+    outcome_same_4k <= rpl_same_4k;
     done_index <= wdone_index;
     done_status <= wdone_status;
     done_level <= wdone_level;
@@ -329,6 +344,8 @@ module fault_park
       rpl_left[k] = 1'b0;
       rpl_wait[k] = 1'b0;
       rpl_wait_walk[k] = '0;
+      rpl_wait_2m[k] = 1'b0;
+      rpl_wait_4k[k] = 1'b0;
       for (int p = 0; p < 2; p++) begin
         if (outcome_valid[p] && outcome_slot[p*SLOT_BITS +: SLOT_BITS] == SLOT_BITS'(k)) begin
           if (outcome_kind[2*p +: 2] == OUTCOME_LEFT) begin
@@ -336,6 +353,8 @@ module fault_park
           end else begin
             rpl_wait[k] = 1'b1;
             rpl_wait_walk[k] = outcome_walk[p*WALK_INDEX_WIDTH +: WALK_INDEX_WIDTH];
+            rpl_wait_2m[k] = outcome_same_2m[p];
+            rpl_wait_4k[k] = outcome_same_4k[p];
           end
         end
       end
@@ -384,6 +403,24 @@ module fault_park
         default: begin
         end
       endcase
+    end
+  end
+
+  // Send a waiting replay back when its walk narrows past it
+  // The narrowing comes a cycle after the walk table's, as the replay outcomes do, so a replay
+  // reported in that cycle is checked against it as well.
+  always_comb begin
+    logic                        waiting;
+    logic [WALK_INDEX_WIDTH-1:0] waiting_walk;
+    logic                        same_2m;
+    logic                        same_4k;
+    for (int k = 0; k < SLOTS; k++) begin
+      waiting = slot_state[k] == SLOT_WAIT_WALK || (slot_state[k] == SLOT_REPLAY_BUSY && rpl_wait[k]);
+      waiting_walk = slot_state[k] == SLOT_WAIT_WALK ? slot_walk[k] : rpl_wait_walk[k];
+      same_2m = slot_state[k] == SLOT_WAIT_WALK ? slot_same_2m[k] : rpl_wait_2m[k];
+      same_4k = slot_state[k] == SLOT_WAIT_WALK ? slot_same_4k[k] : rpl_wait_4k[k];
+      narrow_leave[k] = waiting && narrowed_valid && narrowed_index == waiting_walk
+                        && !(same_2m && (narrowed_width == 2'd1 || same_4k));
     end
   end
 
@@ -438,11 +475,13 @@ module fault_park
             else if (walk_end[k])
               slot_state[k] <= walk_request[k] ? SLOT_SEND : SLOT_REPLAY;
             else if (rpl_wait[k])
-              slot_state[k] <= SLOT_WAIT_WALK;
+              slot_state[k] <= narrow_leave[k] ? SLOT_REPLAY : SLOT_WAIT_WALK;
           end
           SLOT_WAIT_WALK: begin
             if (walk_end[k])
               slot_state[k] <= walk_request[k] ? SLOT_SEND : SLOT_REPLAY;
+            else if (narrow_leave[k])
+              slot_state[k] <= SLOT_REPLAY;
           end
           default: begin
             slot_state[k] <= SLOT_FREE;
@@ -463,8 +502,11 @@ module fault_park
         slot_force[k] <= FORCE_NONE;
       else if (walk_end[k] && !walk_request[k])
         slot_force[k] <= walk_force[k];
-      if (rpl_wait[k])
+      if (rpl_wait[k]) begin
         slot_walk[k] <= rpl_wait_walk[k];
+        slot_same_2m[k] <= rpl_wait_2m[k];
+        slot_same_4k[k] <= rpl_wait_4k[k];
+      end
       if (read_return_slot[k])
         head_requested[k] <= store_rdata[DESC_VA_MSB:12] == slot_page[k];
     end

@@ -120,6 +120,8 @@ module translate_pipe
   output logic [2:0]                  rpl_slot,
   output logic [1:0]                  rpl_kind,
   output logic [WALK_INDEX_WIDTH-1:0] rpl_walk,
+  output logic                        rpl_same_2m,
+  output logic                        rpl_same_4k,
 
   // Egress
   output logic                        eg_push,
@@ -641,6 +643,8 @@ module translate_pipe
     rpl_slot = t_q.slot;
     rpl_kind = t_ready ? 2'd0 : 2'd1;
     rpl_walk = wt_t_index;
+    rpl_same_2m = wt_t_same_2m;
+    rpl_same_4k = wt_t_same_4k;
 
     t_credit_back = t_resolved && t_q.kind != KIND_RELOOKUP && !eg_push;
     t_reserve_back = t_resolved && t_q.kind == KIND_NEW && !t_new_to_pb;

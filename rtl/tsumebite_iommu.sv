@@ -339,6 +339,8 @@ module tsumebite_iommu
   logic [5:0]            rpl_slot;
   logic [3:0]            rpl_kind;
   logic [2*WALK_INDEX_WIDTH-1:0] rpl_walk;
+  logic [1:0]            rpl_same_2m;
+  logic [1:0]            rpl_same_4k;
 
   // Bank access
   logic [1:0]   b_request;
@@ -531,6 +533,8 @@ module tsumebite_iommu
       .rpl_slot         (rpl_slot[3*p +: 3]),
       .rpl_kind         (rpl_kind[2*p +: 2]),
       .rpl_walk         (rpl_walk[WALK_INDEX_WIDTH*p +: WALK_INDEX_WIDTH]),
+      .rpl_same_2m      (rpl_same_2m[p]),
+      .rpl_same_4k      (rpl_same_4k[p]),
       .eg_push          (eg_push[p]),
       .eg_candidate     (eg_candidate[p]),
       .eg_header        (eg_header[128*p +: 128]),
@@ -864,6 +868,11 @@ module tsumebite_iommu
     .rpl_slot           (rpl_slot),
     .rpl_kind           (rpl_kind),
     .rpl_walk           (rpl_walk),
+    .rpl_same_2m        (rpl_same_2m),
+    .rpl_same_4k        (rpl_same_4k),
+    .narrowed_valid     (narrowed_valid),
+    .narrowed_index     (narrowed_index),
+    .narrowed_width     (narrowed_width),
     .wdone_valid        (wdone_valid),
     .wdone_index        (wdone_index),
     .wdone_status       (wdone_status),

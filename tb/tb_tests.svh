@@ -378,6 +378,7 @@
       walks_in_flight(a, b);
       fills_of_one_set(a, b);
       region_walks();
+      replay_narrows();
       check_counters("miss");
     endtask
 
@@ -913,9 +914,78 @@
       set_traffic(0, 100, 100, 4, 12, 100);
     endtask
 
+    // A replay that misses in the first cycles of another walk of its 1 GB region merges into it under
+    // the wide compare. Once that walk narrows past the replay's 2 MB region, the replay must look up
+    // again and walk on its own, and so leave within one walk of two 300-cycle reads after the page
+    // response, not after the other walk has ended as well. The other stream's miss is sent 0 to 23
+    // cycles after the response, so that its walk starts on either side of the replay's lookup.
+    task automatic replay_narrows();
+      stream_def s;
+      stream_def t;
+      bit [35:0] warm;
+      bit [35:0] hole;
+      bit [35:0] other;
+      bit [127:0] request;
+      longint left;
+      int requests;
+      int waited;
+      int worst;
+      int worst_offset;
+      s = new_stream(0, 16'h0C20, 1'b0, 20'h0, 12'h0C2, 16'h0C20);
+      t = new_stream(1, 16'h0C21, 1'b0, 20'h0, 12'h0C2, 16'h0C21);
+      set_traffic(0, 100, 100, 4, 12, 100);
+
+      // Cache both contexts and the level 4 and level 3 entries of the 1 GB region
+      warm = {9'h0C4, 9'h045, 9'h1FF, 9'h000};
+      void'(map_4k(12'h0C2, warm));
+      void'(send_stream(s, va_of(warm)));
+      void'(send_stream(t, va_of(warm)));
+      drain(3000, "replay narrowing warm-up");
+      set_traffic(0, 100, 100, 300, 300, 100);
+
+      // Fault a page of a new 2 MB region, map it, answer, and send the other miss at each offset
+      note("region: replays of faulted pages beside misses in other 2 MB regions of their 1 GB region");
+      worst = 0;
+      worst_offset = 0;
+      for (int d = 0; d < 24; d++) begin
+        hole = {9'h0C4, 9'h045, 9'(2 * d), 9'h010};
+        other = {9'h0C4, 9'h045, 9'(2 * d + 1), 9'h020};
+        void'(map_4k(12'h0C2, other));
+        page_action[{12'h0C2, hole}] = ACT_IGNORE;
+        requests = request_log.size();
+        void'(send_stream(s, va_of(hole)));
+        wait_until_requests(requests + 1, 3000, "replay narrowing");
+        request = request_log[requests];
+        wait_ports_empty();
+        wait_clk(50);
+        void'(map_4k(12'h0C2, hole));
+        left = fab_count[0];
+        respond(request, 0);
+        wait_clk(d);
+        void'(send_stream(t, va_of(other)));
+        waited = d;
+        while (fab_count[0] == left && waited < 4000) begin
+          @(posedge clk);
+          waited++;
+        end
+        drain(5000, "replay narrowing");
+        if (waited > worst) begin
+          worst = waited;
+          worst_offset = d;
+        end
+      end
+      note($sformatf("region: the slowest replay left %0d cycles after its response, with the other miss sent %0d cycles after it",
+                     worst, worst_offset));
+      if (worst > 1000)
+        fail($sformatf("a replay left %0d cycles after its page response with another walk of its 1 GB region started %0d cycles after the response, expected at most 1000 for its own walk",
+                       worst, worst_offset));
+      set_traffic(0, 100, 100, 4, 12, 100);
+    endtask
+
     task automatic test_region_walks();
       start(CTX_BASE_MAIN);
       region_walks();
+      replay_narrows();
       check_counters("region_walks");
     endtask
 
