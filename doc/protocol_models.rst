@@ -169,14 +169,14 @@ Results
      - run time, 2 threads
      - result
    * - message model
-     - 3,571,218
-     - 7,978,969
-     - 90 s
+     - 3,484,610
+     - 7,781,873
+     - 85 s
      - no error
    * - pipeline model
-     - 757,162
-     - 2,339,085
-     - 163 s
+     - 751,969
+     - 2,329,676
+     - 157 s
      - no error
 
 About two thirds of each run time is the liveness proof, which rumur does after the search.
