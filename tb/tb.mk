@@ -32,7 +32,7 @@ TB_RUNS := \
     sweep_merges:+test=sweep_merges
 
 # Runs that each have a fault patch in tests/cases/ of the same name
-BENCH_FAULTS := drain_park slots_full response_match replay_turns
+BENCH_FAULTS := drain_park slots_full response_match replay_turns slot_free region_walks sweep_merges
 
 .PHONY: bench bench-one bench-build bench-fault bench-faults
 
