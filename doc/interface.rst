@@ -609,8 +609,10 @@ Where requests meet
        any of the four cycles after it misses and fetches the context again, unless it is held at
        ingress. Both fetches give the same result
    * - an invalidation and a walk or context fetch in flight at its start
-     - the walk's waiting writes take its result; it fills no cache and accepts no new write. A walk or
-       fetch that starts later, during the sweep or after it, fills and accepts writes as usual
+     - the walk's waiting writes take its result; it fills no cache and accepts no new write. A context
+       fetch that starts later fills and accepts writes as usual. A page walk that starts during the
+       sweep accepts writes until the sweep ends and fills no cache, so a page can be walked once during
+       the sweep and once after it
    * - an invalidation and writes in flight
      - see Invalidation
    * - a page response and its own page request

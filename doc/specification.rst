@@ -330,12 +330,14 @@ arguments and runs as follows:
    other (Protocol models, Protocol faults in the rules).
 
 A stale walk fills neither the IOTLB nor the walk cache nor the context cache and accepts no merges,
-but its waiters still take its result. A walk or context fetch allocated after the start is not stale.
-It probes the walk cache only after the walk cache's sweep and reads memory after software has changed
-the tables, so it fills and takes merges as usual, during the sweep and after it. All the writes that
-miss on a cleared context or a swept page therefore share one fetch or one walk. A write that merges
-into such a walk before the sweep ends is in the drain set, and one that merges later leaves with a
-result read after the start. Writes in stage I, in the descriptor store, or waiting for a slot or a
+but its waiters still take its result. A context fetch allocated after the start is not stale. It
+reads the context table after software has changed it, so it fills and takes merges as usual, and all
+the writes that miss on a cleared context share one fetch. A page walk allocated after the start and
+before the sweep ends takes its root from the write that allocates it, which can carry a context read
+before the start (a write in B, R or T at the start, or one waiting on a stale fetch). Such a walk is
+therefore stale too, but it takes merges until the sweep ends, so the writes that miss on a swept page
+during the sweep share one walk and are all in the drain set. The first write of that page after the
+sweep walks again, and that walk fills as usual. Writes in stage I, in the descriptor store, or waiting for a slot or a
 response are left out of the drain set because they look up afresh when they go on. The IOTLB match
 for "ASID and page" masks the VPN with the entry's leaf size. The walk cache match is every way for
 "all", the ASID for "ASID", and the ASID with a region that contains the page for "ASID and page".
@@ -1244,8 +1246,11 @@ or fail line, and a run that cannot check its result fails.
      - with 100-cycle table reads, one stream writing a page every other cycle through an invalidation
        of all, of its page and of its context, with the page or the context changed before each. The
        context must be read once until ``STATUS`` bit 2 reads 0 (none for the page) and at most once
-       in the 400 cycles after, each entry on the page's path once (none for the context), never more
-       than one read outstanding, and no read 400 to 600 cycles after completion.
+       in the 400 cycles after, each entry on the page's path once or twice (none for the context), at
+       most two reads outstanding, and no read 400 to 600 cycles after completion. Then the first write
+       of a new context waits on its fetch while a page invalidation of another page starts, and walks
+       during the sweep. Its leaf entry must be read once by that walk and once more by the next write
+       of the page after completion.
 
 ``make -f tb/tb.mk bench-fault RUN=drain_park`` (or any other run in ``BENCH_FAULTS`` of ``tb/tb.mk``)
 applies the run's fault from ``tests/cases/`` to a copy of the RTL, and passes only when the run passes

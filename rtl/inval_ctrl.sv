@@ -20,6 +20,10 @@ module inval_ctrl
   output logic          ctx_clear_all,
   output logic [36:0]   ctx_clear_key,
 
+  // Walk table
+  output logic          sweeping,
+  output logic          sweep_next,
+
   // IOTLB sweep
   output logic          sweep_read,
   output logic          sweep_write,
@@ -88,6 +92,8 @@ module inval_ctrl
     ctx_clear_all = inv_type == INV_ALL;
     ctx_clear_key = {inv_rid, inv_pv, inv_pv ? inv_pasid : 20'd0};
 
+    sweeping = inv_start || state_q == STATE_SWEEP || state_q == STATE_SNAPSHOT;
+    sweep_next = inv_start || state_q == STATE_SWEEP;
     drain_snapshot = state_q == STATE_SNAPSHOT;
 
     wc_inv_start = wc_start_q;

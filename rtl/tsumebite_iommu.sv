@@ -177,6 +177,8 @@ module tsumebite_iommu
   logic         ctx_clear_valid;
   logic         ctx_clear_all;
   logic [36:0]  ctx_clear_key;
+  logic         sweeping;
+  logic         sweep_next;
   logic         sweep_read;
   logic         sweep_write;
   logic [6:0]   sweep_set;
@@ -208,6 +210,8 @@ module tsumebite_iommu
     .ctx_clear_valid (ctx_clear_valid),
     .ctx_clear_all   (ctx_clear_all),
     .ctx_clear_key   (ctx_clear_key),
+    .sweeping        (sweeping),
+    .sweep_next      (sweep_next),
     .sweep_read      (sweep_read),
     .sweep_write     (sweep_write),
     .sweep_set       (sweep_set),
@@ -675,6 +679,8 @@ module tsumebite_iommu
     .done_asid          (done_asid),
     .done_root          (done_root),
     .inv_start          (inv_start),
+    .sweeping           (sweeping),
+    .sweep_next         (sweep_next),
     .prs_success        (prs_success),
     .narrowed_valid     (narrowed_valid),
     .narrowed_index     (narrowed_index),

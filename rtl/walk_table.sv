@@ -50,6 +50,8 @@ module walk_table
 
   // Invalidation and page responses
   input  logic                          inv_start,
+  input  logic                          sweeping,
+  input  logic                          sweep_next,
   input  logic                          prs_success,
 
   // Narrowing told to the waiting writes
@@ -116,6 +118,8 @@ module walk_table
   logic [WALKS-1:0] r_match [2];
   logic [1:0]       state_next [WALKS];
   logic             stale_next [WALKS];
+  logic             sweep_walk_q [WALKS];
+  logic             sweep_walk_next [WALKS];
   logic [WALKS-1:0] waitable_next;
   logic [WALKS-1:0] takeable_next;
   logic [WALKS-1:0] free_vec;
@@ -387,11 +391,18 @@ module walk_table
         end
       endcase
 
+      // Mark a page walk that starts during the sweep stale as well, since its root may come from a
+      // context cached before the start, but let it take merges until the sweep ends
       stale_next[e] = stale_q[e];
-      if (alloc_vec[0][e] || alloc_vec[1][e])
-        stale_next[e] = inv_start;
-      else if (inv_start && state_q[e] != ENTRY_FREE)
+      sweep_walk_next[e] = sweep_walk_q[e];
+      if (alloc_vec[0][e] || alloc_vec[1][e]) begin
+        sweep_walk_next[e] = !inv_start && sweeping
+                             && (alloc_vec[0][e] ? t_kind[0] : t_kind[1]) == WALK_KIND_PAGE;
+        stale_next[e] = inv_start || sweep_walk_next[e];
+      end else if (inv_start && state_q[e] != ENTRY_FREE) begin
         stale_next[e] = 1'b1;
+        sweep_walk_next[e] = 1'b0;
+      end
     end
   end
 
@@ -410,7 +421,7 @@ module walk_table
         translated_next = done_status == WALK_TRANSLATED;
       else
         translated_next = translated_q[e];
-      waitable_next[e] = state_next[e] == ENTRY_WALKING && !stale_next[e];
+      waitable_next[e] = state_next[e] == ENTRY_WALKING && (!stale_next[e] || (sweep_walk_next[e] && sweep_next));
       takeable_next[e] = (state_next[e] == ENTRY_DONE || state_next[e] == ENTRY_HOLD)
                          && kind_next == WALK_KIND_PAGE && translated_next && !stale_next[e];
     end
@@ -421,11 +432,13 @@ module walk_table
       if (!rst_n) begin
         state_q[e] <= ENTRY_FREE;
         stale_q[e] <= 1'b0;
+        sweep_walk_q[e] <= 1'b0;
         pre_response_q[e] <= 1'b0;
         hold_count_q[e] <= 1'b0;
       end else begin
         state_q[e] <= state_next[e];
         stale_q[e] <= stale_next[e];
+        sweep_walk_q[e] <= sweep_walk_next[e];
         hold_count_q[e] <= state_q[e] == ENTRY_DONE;
 
         if (alloc_vec[0][e] || alloc_vec[1][e])

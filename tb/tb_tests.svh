@@ -2303,7 +2303,7 @@
       int        after;
       int        later;
       string     twice;
-      note("inval: a stream writing through an invalidation's sweep, one fetch and one walk for its writes");
+      note("inval: a stream writing through an invalidation's sweep, one fetch and at most two walks for its writes");
       set_traffic(0, 100, 100, 4, 12, 100);
       s = new_stream(1, 16'h0BD0, 1'b1, 20'h0_0BD0, 12'h0BD, 16'h0BD0);
       page = {9'h0BD, 9'h013, 9'h024, 9'h035};
@@ -2361,26 +2361,65 @@
         note($sformatf("inval: %s, %0d context reads until STATUS bit 2 read 0, %0d in the 400 cycles after, at most %0d reads outstanding",
                        names[round], during, after, sweep_peak));
 
-        // One fetch of a cleared context, and one read of each entry of a cleared path
+        // One fetch of a cleared context. A cleared path is walked once during the sweep, by a walk that
+        // fills nothing, and at most once after it, so each of its entries is read once or twice.
         fetches = kinds[round] == INV_PAGE ? 0 : 1;
-        walks = kinds[round] == INV_CONTEXT ? 0 : 1;
+        walks = kinds[round] == INV_CONTEXT ? 0 : 2;
         if (during != fetches || after > fetches)
           fail($sformatf("invalidate %s: the written context was read %0d times until STATUS bit 2 read 0 and %0d times in the 400 cycles after, expected %0d until then and at most %0d after",
                          names[round], during, after, fetches, fetches));
         if (later != 0)
           fail($sformatf("invalidate %s: %0d table or context reads 400 to 600 cycles after completion, expected none",
                          names[round], later));
-        if (sweep_peak > 1)
-          fail($sformatf("invalidate %s: %0d reads outstanding for one stream's context and page, expected one at a time",
+        if (sweep_peak > 2)
+          fail($sformatf("invalidate %s: %0d reads outstanding for one stream's context and page, expected at most two, the sweep's walk and the one after it",
                          names[round], sweep_peak));
         twice = "";
         for (int level = 4; level >= 1; level--)
-          if (model.reads_of(path[level - 1]) - path_reads[level - 1] != walks)
+          if (model.reads_of(path[level - 1]) - path_reads[level - 1] > walks
+              || model.reads_of(path[level - 1]) - path_reads[level - 1] < (walks > 0 ? 1 : 0))
             twice = {twice, $sformatf(" level %0d %0d times", level, model.reads_of(path[level - 1]) - path_reads[level - 1])};
         if (twice != "")
-          fail($sformatf("invalidate %s: entries of the written page read%s, expected %0d each", names[round], twice, walks));
+          fail($sformatf("invalidate %s: entries of the written page read%s, expected %0d to %0d each", names[round], twice,
+                         walks > 0 ? 1 : 0, walks));
       end
+      sweep_root_fill();
       set_traffic(0, 100, 100, 4, 12, 100);
+    endtask
+
+    // A page walk that starts during the sweep can take its root from a context read before the start,
+    // so it must fill nothing. The first write of a new context waits on its context fetch while a page
+    // invalidation of another page starts, then misses and walks during the sweep. After completion
+    // the next write of the same page must walk again.
+    task automatic sweep_root_fill();
+      stream_def k;
+      bit [35:0] fresh;
+      bit [51:0] leaf;
+      int reads_mark;
+      int sweep_reads;
+      int later_reads;
+      note("inval: a page walk started during the sweep by a write whose context fetch began before it");
+      k = new_stream(1, 16'h0BD1, 1'b0, 20'h0, 12'h0BE, 16'h0BD1);
+      fresh = {9'h0BE, 9'h014, 9'h025, 9'h036};
+      void'(map_4k(12'h0BE, fresh));
+      leaf = word(k, fresh, 1);
+      reads_mark = model.reads_of(leaf);
+      set_traffic(0, 100, 100, 100, 100, 100);
+      void'(send_stream(k, va_of(fresh)));
+      invalidate_page(12'h0BD, {9'h0BD, 9'h1F3, 9'h1F4, 9'h1F5});
+      drain(3000, "walk of the sweep");
+      sweep_reads = model.reads_of(leaf) - reads_mark;
+      void'(send_stream(k, va_of(fresh)));
+      drain(3000, "write after the sweep");
+      later_reads = model.reads_of(leaf) - reads_mark - sweep_reads;
+      note($sformatf("inval: the leaf entry was read %0d times by the walk of the sweep and %0d times after completion",
+                     sweep_reads, later_reads));
+      if (sweep_reads != 1)
+        fail($sformatf("the first write of a new context read its leaf entry %0d times through a page invalidation, expected once",
+                       sweep_reads));
+      if (later_reads != 1)
+        fail($sformatf("a write after completion read the leaf entry %0d times, expected once, because the walk of the sweep must fill nothing",
+                       later_reads));
     endtask
 
     task automatic test_sweep_merges();

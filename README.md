@@ -20,92 +20,56 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 
 ## Status
 
-The design is **not signed off**. **Release 1.0** is commit 2ad005e, built and checked by run 025
-below. It is released as the best routed database of the frozen RTL with the misses listed in
-[signoff/pending](signoff/pending), each with its best figure, its cause and the attempts made.
+The design is **not signed off**.
 
-**Run 025**, which built release 1.0, is `make signoff THREADS=13 SIGNOFF_FLAGS="-j 13 --record"` in a clean
-checkout of commit 2ad005e with an empty build folder. It rebuilt the level from synthesis to GDS, wrote
-all 15 hand-off views, and ran sign-off and the project's own checks. It is the frozen RTL (commit
-06f26b0) on the locked 622-row outline, with the tie cells of commit caf750c, the upsized tree stages of
-ecf23ea, the repair on the global routes of fcbef92 and the grid of 9bf2783 and 2ad005e, routed once
-with the ECO left out (`ECO_REPAIR=0`). Its global route ended with no overflow after 14 extra
-iterations, and its repair there took setup at SS from -223.7 to -87.2 ps and hold at SS from -43.6 to
-+1.6 ps, but left -62.1 ps at FF. The router (3 h 9 min on 13 threads) left 27 violations after its pass
-10, 17 of them on M6 and M4 over the IOTLB macros of banks 2 and 3 and 5 in the pending buffer's
-header-gate cluster. Its whole sign-off run (`-j 13 --record`, 65 min) gave **SIGNOFF FAIL** with 23
-checks passed and routing, lvs, slack, clocks and electrical failed. The table below gives its figures,
-and [runs/025](runs/025_release_candidate.rst) its stage figures. The `--release` run of sign-off
-in the same checkout is reported below the table.
+**RTL.** Release 1.0 (commit 2ad005e) holds the RTL frozen at commit 06f26b0. The RTL since then
+mends four faults that broke the requirements for legal input, each with a testbench case that fails on
+the earlier RTL and a fault patch in `tests/cases/` that takes the mend out again:
 
-**Run 028** is the latest whole sign-off on record, and [runs/signoff.csv](runs/signoff.csv) and
-[signoff/pending](signoff/pending) come from it. It routes run 027's tree, whose buffers the tree stage
-moves back from the macro edges to their loads (commit 78cc408), and then runs the threshold swap ECO
-(commit ca0c927), in run 027's checkout with its stages as built there. Its whole sign-off run
-(`signoff run signoff/tsumebite_iommu.toml -j 13 --record`, 92 min) gave **SIGNOFF FAIL** with 23
-checks passed and routing, lvs, slack, clocks and electrical failed, as in run 025. Against run 025,
-hold now passes at every corner, setup at SS misses by 63.9 ps at 20 endpoints (120.9 ps at 1,606),
-slew misses at 607 pins at SS (1,156), clock slew reads 161.8 ps (246.9 ps), and the register skew of
-the clock report 158.4 ps (175.2 ps). The router left 62 violations, 57 of them over the IOTLB macros
-and none in the header-gate cluster, and sign-off reads 19 shorts (9), so routing is worse. Port skew
-reads 65.9 ps at SS (60.1 ps), and the final database holds 103,650 placed cells, 750 over the margin
-of the planned size ([runs/028](runs/028_tree_buffers_routed.rst)).
+| fault | mend | case |
+|---|---|---|
+| a parked stream that keeps writing never freed its slot, so its writes were throttled or left faulted for as long as it wrote | a replaying slot takes no new write, and stage I holds the stream's next write until the slot frees | `slot_free` |
+| a new walk compared VA[47:30] until its walk cache probe returned, and the writes it no longer covered waited for its end | a waiting write or replay looks up again as soon as its walk narrows past its page | `region_walks`, with the replay case in the miss run |
+| during an invalidation's sweep every miss started a walk or context fetch of its own | only walks and fetches active at the start are stale, so later misses merge | `sweep_merges` |
 
-**Run 030** (branch `g1`, commit 2a5bf71 for every stage up to routing) moves the grid's M6 quarter
-groups off the third IOTLB column, where run 028's router had left 57 of its 62 violations and sign-off
-all 19 shorts, so that they start at the last pad column's M7 group (commit 66287c2; drop estimate 2.83%
-on VDD against 2.73% on run 028's placement), and repairs slew and load a second time in the global-route
-stage with a 20% margin (commit 2a5bf71). Its placement and tree are those of run 028. Its global route
-took 4 extra iterations (9) and its repair left setup at -52.6 ps at SS (-125.9 ps) and hold at +2.2 ps
-at FF (-15.4 ps), with 101,920 placed cells, inside the planned size's margin. The router left **17
-violations** after its pass 10 (62), none of them over the third IOTLB column and no short, in 4 h 23 min
-beside CI and trials. The second slew repair buffered almost nothing: the resizer judges those nets
-repaired on their global routes, and only a length bound buffers them (scratch trial, not in the flow).
-After the threshold swap, sign-off ran four of its checks on the final database (`--only
-lvs,slack,electrical,ir`, which is no sign-off and writes no record): **lvs passes** (run 028: 6
-shorts), setup at SS misses by 28.6 ps at 16 endpoints (63.9 ps at 20), hold at FF by 5.7 ps at 3
-endpoints (run 028: met), slew at 285 pins at SS, 12 at TT and 2 at FF (607, 130, 118), load
-passes (2 pins), and the static drop passes at 2.83% on VDD and 2.01% on VSS (2.52%, 1.97%). The floorplan check passes all 13 items, with 101,920 placed cells. The whole
-sign-off did not fit the session and was not run, so runs/signoff.csv and signoff/pending stay run
-028's ([runs/030](runs/030_grid_m6_iotlb.rst)).
+All 19 runs of `make -f tb/tb.mk bench` pass on it, and each of the seven directed runs outside
+sign-off's twelve fails on its fault patch (`make -f tb/tb.mk bench-faults`). SOFUNC
+Synthesis maps it to 85,436 cells (82,787 before the mends, the same flow).
 
-**Since the release**, the flow has a threshold swap ECO on the routed database (stage `8_1_vt`,
+**Layout.** RUN031
+
+**Earlier layouts**, all of the RTL before the mends:
+
+- **Run 025** built release 1.0: `make signoff THREADS=13 SIGNOFF_FLAGS="-j 13 --record"` in a clean
+  checkout of commit 2ad005e, from synthesis to the 15 hand-off views. Its sign-off gave **SIGNOFF
+  FAIL** with 23 checks passed and routing, lvs, slack, clocks and electrical failed
+  ([runs/025](runs/025_release_candidate.rst)). The `--release` run on the same database is reported
+  below the table.
+- **Run 028** is the latest whole sign-off on record, and [runs/signoff.csv](runs/signoff.csv) and
+  [signoff/pending](signoff/pending) come from it. It routes run 027's tree (tree buffers moved back to
+  their loads, commit 78cc408) and runs the threshold swap ECO (commit ca0c927). Its sign-off
+  (`signoff run signoff/tsumebite_iommu.toml -j 13 --record`, 92 min) gave **SIGNOFF FAIL** with 23
+  checks passed and routing, lvs, slack, clocks and electrical failed
+  ([runs/028](runs/028_tree_buffers_routed.rst)).
+- **Run 030** moves the grid's M6 quarter groups off the third IOTLB column (commit 66287c2) and repairs
+  slew and load twice on the global routes (commit 2a5bf71). The router left 17 violations and no short
+  (run 028: 62 and 19), and four checks of sign-off on its final database (`--only
+  lvs,slack,electrical,ir`, no record) read lvs passing, setup at SS -28.6 ps at 16 endpoints, hold at
+  FF -5.7 ps at 3 endpoints, slew at 285 pins at SS and the static drop passing at 2.83% on VDD
+  ([runs/030](runs/030_grid_m6_iotlb.rst)). Its whole sign-off was not run.
+
+The flow has, since the release, a threshold swap ECO on the routed database (stage `8_1_vt`,
 `flow/eco_vt.tcl`, run 029). The kit's LVT and SLVT cells share their outline and pins, so the stage
 swaps the cells of the failing setup paths and the drivers of the pins over the slew limit to SLVT
 without placing or routing anything again, keeping every cell with under 10 ps of hold slack at its
-outputs, and leaving clock gates and clock drivers alone. On run 025's routed database it takes setup
-at SS from -120.9 to -18.8 ps (TNS -47.3 to -0.090 ns) and the pins over the slew limit from 1,156 to
-646, with hold at FF -12.8 ps and 9.4% of the instances SLVT, as OpenSTA reads the extracted database
-afresh. That database was not signed off, and
-the release (commit 2ad005e) does not contain the stage. Sign-off's DRC deck on two more draws of 94
-windows of run 025's layout (`--seed 2` and `--seed 3`) passed in one and found 2 M6 spacing markers
-(M6.S.1) at (225.65, 65.95) um in the other, where the routing check already reads an M6 spacing
-violation over the IOTLB macros ([runs/025](runs/025_release_candidate.rst)).
-
-**Run 021** (commit 7b9d226) is the same netlist on the older grid, routed with the timing ECO in the
-routing stage's own session. It has the better setup and slew (-57.0 ps at SS, 80 slew pins), since its
-ECO repaired after routing, but it misses the static drop (5.88% on VDD), its routing check reads 6
-shorts, and its ECO's second routing made the stage 6 h 13 min long. Its sign-off gave SIGNOFF FAIL with
-22 checks passed ([runs/021](runs/021_eco_in_session.rst)).
-
-**Run 027** found why the global routes of run 025 missed hold by 108.4 ps at FF: the tree builder moves
-a buffer that would stand on a macro to the macro's edge, and left 131 of 2,992 tree buffers more than
-10 um from their loads, among them the leaf of IOTLB bank 1's key registers 48 um away across the
-macros. That leaf is where run 025 misses hold at FF, where its clock slew reads 246.9 ps and where most
-of its slew misses lie. The tree stage now moves such buffers back to their loads (commit 78cc408, after
-the release). On run 025's placement the `clk` register skew after repair falls from 150.6 to 129.7 ps
-at SS, the macro clocks' spread from 136.9 to 77.1 ps, and the global routes' worst hold at FF before
-their repair goes from -108.4 to -72.8 ps. It has not been routed.
-
-**Run 026** spread the stacked clock gates of the pending buffer and eight other families over a grid
-around each cluster (commit a6de6f4 on the branch `hg`), on run 025's placement. The tree's figures stay
-as they were and setup after repair reads -56.8 ps against -50.0 ps. It was not routed, and the change
-is not on main.
+outputs. The global-route stage's first slew repair buffers every net longer than 100 um (commit
+ce7a07c): on run 030's repaired tree it left 14 pins over the slew limit on the global routes against
+462, with setup at SS -47.3 ps against -52.6 ps and hold at FF +6.3 ps against +2.2 ps.
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run. The table gives run 025's sign-off and own checks, and beside them those of run
-028, the latest whole sign-off on record (runs/signoff.csv and signoff/pending come from it), unless a
-row says otherwise.
+028, the latest whole sign-off on record, unless a row says otherwise. Both are of the RTL before the
+mends.
 
 | target | limit | release 1.0 (run 025) | run | run 028 (after the release) |
 |---|---|---|---|---|
@@ -157,10 +121,11 @@ suggests a time limit on a loaded machine, though the check's log does not say s
   size of 98,000 placed cells and its breakdown by unit in the specification's size section.
 - Protocol models of the messages and of the stage T pipeline (`make model`, outside CI).
 - The whole RTL with its 21 macros, own macro models in `sim/`, and the self-checking testbench with
-  its reference model. Four directed runs outside sign-off's twelve (`drain_park`, `slots_full`,
-  `response_match`, `replay_turns`) and the merge case inside the miss run are each seen to fail on a
-  fault patch in `tests/cases/`. The fault run repeats the cases of `response_match` and `replay_turns`,
-  which answer two mutants that had survived, so that sign-off's mutants meet them.
+  its reference model. Seven directed runs outside sign-off's twelve (`drain_park`, `slots_full`,
+  `response_match`, `replay_turns`, `slot_free`, `region_walks`, `sweep_merges`) and the merge case
+  inside the miss run are each seen to fail on a fault patch in `tests/cases/`. The fault run repeats
+  the cases of `response_match`, `replay_turns` and `slot_free`, the miss run those of `region_walks`,
+  and the inval run those of `sweep_merges`, so that sign-off's mutants meet them.
 - The locked outline: 622 rows, the floorplan check's utilization item passes (55.81%), and the pad feed
   points of [signoff/tsumebite_iommu.sources.toml](signoff/tsumebite_iommu.sources.toml) are the 20 um
   array from (10, 10) um that the specification gives.
@@ -175,17 +140,18 @@ suggests a time limit on a loaded machine, though the check's log does not say s
   the router's own session (repair of slew and load, setup with SLVT, hold at both corners), and `make views`, which writes the GDS, LEF, netlists, SPEF,
   stand-alone SDC and Liberty models by mode and corner, each in a session of its own. Run 025 built
   all 15 views from its final database.
-- Own checks for `make signoff`, each seen to refuse a bad input (`make own-checks-fault`): floorplan
-  and scan targets with SLVT share, pin edges, routing layers, outline, utilization and placed cells;
-  GDS layers; scan shift of every chain; four-state reset simulation; clock insertion and skew; bench
-  figures; the merge case; the layout pictures' size. Flat timing across a hierarchy does not apply,
+- Own checks for `make signoff`, each seen to refuse a bad input (`make own-checks-fault`). On the
+  final database: floorplan and scan targets with SLVT share, pin edges, routing layers, outline,
+  utilization and placed cells; GDS layers; scan shift of every chain; clock insertion and skew. On the
+  RTL: the four-state reset simulation, the bench figures and the merge case. The layout pictures' size
+  is checked on the committed pictures. Flat timing across a hierarchy does not apply,
   because the design is one flat level.
 - CI in about 16 to 31 minutes on ten to four cores (below).
 
 ### RTL freeze
 
-The RTL is frozen at commit 06f26b0. Later RTL changes need a reason from a report, a review or a
-failing test. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.53, 169.02) um, 622 rows.
+Release 1.0 holds the RTL of commit 06f26b0. The RTL since then changes only to mend the faults in
+the table above, each with a testbench case that fails without its mend. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.53, 169.02) um, 622 rows.
 
 ### Open
 
@@ -322,8 +288,8 @@ Other targets: `make synth floorplan pdn scan global_place place cts repair glob
 RUN=drain_park` (or another run of `BENCH_FAULTS` in `tb/tb.mk`), `make -f tb/tb.mk bench-faults` (every
 run on its fault patch), `make grid-drop` (the static drop estimate of a placed database
 from the feed points), `make layout-picture PICTURE_ODB=FILE`.
-`make signoff` rebuilds the level to GDS and runs `signoff run` and the project's own checks on the
-final database. `make own-checks-fault` runs each of those checks and the flow checks on the bad inputs
+`make signoff` rebuilds the level to GDS and runs `signoff run` and the project's own checks, on the
+final database and on the RTL. `make own-checks-fault` runs each of those checks and the flow checks on the bad inputs
 that each must refuse, and `KEEP` names databases that it must take as they are. `SETUP_REPAIR=0` leaves
 setup repair out of the timing repair and ECO stages, for a trial of the later stages on a netlist that
 misses setup by far. `DROUTE_END_ITER` (10 by default) bounds the router's passes
