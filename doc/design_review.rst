@@ -3,7 +3,7 @@ Tsumebite-IOMMU design review
 
 The plan was reviewed against the requirements before design work began, by reading alone, for
 ordinary operation, for limits, errors and mode changes, and against the budgets. A second review
-followed the fixes of the first. Every finding below was fixed in the specification. The cover column
+followed the fixes of the first. Every finding of these two was fixed in the specification. The cover column
 names where each case is tested, and the results are in the run records.
 
 .. list-table::
@@ -72,8 +72,9 @@ names where each case is tested, and the results are in the run records.
        taken at the start has left, the invalidation completes, and the stale write leaves into freed
        memory. A walk in flight also takes new merges.
      - serious
-     - The drain set is taken when the sweep ends. Walks and context fetches in flight during the
-       invalidation neither fill nor accept merges.
+     - The drain set is taken when the sweep ends. Walks and context fetches in flight at the start
+       neither fill nor accept merges, and page walks that start during the sweep fill nothing and
+       accept merges only until it ends.
      - ``+test=inval``, message model
    * - DR-9
      - A context fetch caught by an invalidation never fills, so its writes are never looked up again,
@@ -178,3 +179,75 @@ IOTLB and walk cache word layouts, the macro area of 9,338 um2 and a core near 2
 the fit of the macro blocks in the core height, the pins per edge (north 401, south 262, west 318), the
 port budgets against registered pins, far-bank and merge-check timing at ``WALKS`` = 24 from a
 registered full flag, and a 5-bit ARID.
+
+Review of the parking, merge and sweep mends
+--------------------------------------------
+
+The RTL mends of three rules (a replaying slot takes no new write, a waiter looks up again when its walk
+narrows, and walks and fetches allocated during an invalidation's sweep) were reviewed the same way,
+from the requirements and the specification alone. The fix column says what was changed, or why
+nothing was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R3-1
+     - A page walk allocated during the sweep takes its root from the write that allocates it, which
+       can carry a context read before the start. Software moves a context to a new table and retires
+       the old one, a write of it in R at the start walks the old table during the sweep, and the
+       IOTLB holds that translation under the old ASID after completion.
+     - serious
+     - A page walk allocated during the sweep fills nothing and takes merges only until the sweep
+       ends, so its writes are all in the drain set. Context fetches allocated after the start stay
+       unmarked.
+     - ``+test=sweep_merges`` (also in ``+test=inval``)
+   * - R3-2
+     - A write queued behind an older write of its stream that waits for a slot stays in the drain set,
+       so an invalidation that software starts before its page response waits for ever.
+     - serious
+     - No change to the design, which marks such a write with its older write and leaves it out of
+       the drain set. The specification now says so.
+     - ``+test=drain_park`` for the write that waits for a slot. A younger write behind it is not a
+       directed case.
+   * - R3-3
+     - A stream with 200 parked writes to uncached pages replays them one at a time, about 64,000
+       cycles with 300-cycle reads, and its next write holds its port at ingress all that time.
+     - moderate
+     - Not changed. A slot that keeps several heads in lookup would lift the hold, and is a larger
+       change than the mend.
+     - ``+test=slot_free`` measures the rates only after the list has left.
+   * - R3-4
+     - The ``replay_turns`` window assumes a replay period near 20 cycles, and a period of 7 cycles
+       with seven slots sharing the descriptor read would empty every list inside it.
+     - moderate
+     - No change. The bench reads 14 to 15 writes a slot in 300 cycles with seven slots replaying,
+       a period of about 20 cycles, so 33 writes outlast the window.
+     - ``+test=replay_turns``
+   * - R3-5
+     - An invalidation's IOTLB sweep takes every bank ahead of lookups for 128 or 256 cycles, and the
+       walk cache holds its probes until its own sweep ends, so translation stops on both ports.
+     - moderate
+     - Not changed in the mends, since the sweep is as before. Taking a bank only in cycles without a
+       lookup would lift it.
+     - ``+test=inval``
+   * - R3-6
+     - If the fault park heard of a narrowing in the walk table's own cycle, a replay merged in that
+       cycle would be recorded a cycle later and miss it, then wait for the walk's end.
+     - minor
+     - The fault park takes the narrowing one cycle late, with the replay outcomes, and checks a
+       replay reported in that cycle. The specification now says so.
+     - ``+test=region_walks`` (also in ``+test=miss``)
+
+The review also worked through the following and found them sound: order of one stream's writes when a
+write sits in stage I at the response, the held write after a new page request, a replay miss with the
+walk table full, a write merged under the old width in the narrowing cycle, a 2 MB leaf found and
+broadcast in one cycle, two misses of one page on both ports after a narrowing, misses under a cached
+level 2 pointer that bounce off new walks and converge, the level 2 pointer row of the merge table, a
+walk allocated in the start cycle, walk cache fills queued before the start, and the refusal case of
+``slot_free`` (248 replays in about 1,500 cycles against 2,000).

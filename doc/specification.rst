@@ -120,9 +120,10 @@ A context fetch merges only on an equal key. A waiting write is marked for re-lo
 the compare no longer covers its page, either when the walk narrows or when its leaf does not cover the
 page, and its own walk then finds the upper levels in the walk cache. The pending buffer hears of a
 narrowing one cycle after the walk table does, so that a write merged under the old width in that cycle
-is marked as well. The fault park hears of it in the same cycle, and a replay that waits on the walk
-in its descriptor entry is replayed at once when the compare no longer covers its page, or otherwise
-when the walk ends.
+is marked as well. The fault park hears of it in that same cycle, in which it also hears of a replay
+that merged in the narrowing cycle, since it takes replay outcomes one cycle after T. A replay that
+waits on the walk in its descriptor entry is replayed at once when the compare no longer covers its
+page, or otherwise when the walk ends.
 
 Walk entries
 ~~~~~~~~~~~~
@@ -338,7 +339,9 @@ before the start (a write in B, R or T at the start, or one waiting on a stale f
 therefore stale too, but it takes merges until the sweep ends, so the writes that miss on a swept page
 during the sweep share one walk and are all in the drain set. The first write of that page after the
 sweep walks again, and that walk fills as usual. Writes in stage I, in the descriptor store, or waiting for a slot or a
-response are left out of the drain set because they look up afresh when they go on. The IOTLB match
+response are left out of the drain set because they look up afresh when they go on. A write of a
+stream whose older write is parked or waits for a slot is marked with it, since it leaves only after
+that write, and it is left out of the drain set too. The IOTLB match
 for "ASID and page" masks the VPN with the entry's leaf size. The walk cache match is every way for
 "all", the ASID for "ASID", and the ASID with a region that contains the page for "ASID and page".
 "Context" clears only the context cache.
