@@ -23,18 +23,26 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 The design is **not signed off**.
 
 **RTL.** Release 1.0 (commit 2ad005e) holds the RTL frozen at commit 06f26b0. The RTL since then
-mends four faults that broke the requirements for legal input, each with a testbench case that fails on
+mends three faults that broke the requirements for legal input, each with a testbench case that fails on
 the earlier RTL and a fault patch in `tests/cases/` that takes the mend out again:
 
 | fault | mend | case |
 |---|---|---|
 | a parked stream that keeps writing never freed its slot, so its writes were throttled or left faulted for as long as it wrote | a replaying slot takes no new write, and stage I holds the stream's next write until the slot frees | `slot_free` |
 | a new walk compared VA[47:30] until its walk cache probe returned, and the writes it no longer covered waited for its end | a waiting write or replay looks up again as soon as its walk narrows past its page | `region_walks`, with the replay case in the miss run |
-| during an invalidation's sweep every miss started a walk or context fetch of its own | only walks and fetches active at the start are stale, so later misses merge | `sweep_merges` |
+| during an invalidation's sweep every miss started a walk or context fetch of its own | a context fetch that starts after the start fills and takes merges, and a page walk that starts during the sweep takes merges until it ends and fills nothing | `sweep_merges` |
 
-All 19 runs of `make -f tb/tb.mk bench` pass on it, and each of the seven directed runs outside
-sign-off's twelve fails on its fault patch (`make -f tb/tb.mk bench-faults`). SOFUNC
-Synthesis maps it to 85,436 cells (82,787 before the mends, the same flow).
+The mends were reviewed from the requirements and the specification alone, and the review's findings
+are in [doc/design_review.rst](doc/design_review.rst) (R3-1 to R3-6). Its serious finding R3-1, a page
+walk of the sweep built from a context read before the start, is mended by the second half of the
+sweep row above. All 19 runs of `make -f tb/tb.mk bench` pass on the RTL, and each of the seven
+directed runs outside sign-off's twelve fails on its fault patch (`make -f tb/tb.mk bench-faults`).
+Sign-off's function checks on it (`signoff run signoff/tsumebite_iommu.toml --only
+lock,design,bench,coverage,mutants -j 2` at commit f5fe458, which is no sign-off and writes no record)
+pass: bench 16 of 16 items, 99.67% of lines (2,409 of 2,417), 98.96% of branches (860 of 869), and
+mutants 27 of 30 (90%) and 20 of 20 in control logic, the three survivors being those the
+specification explains.
+Synthesis maps it to 84,758 cells and 20,471 flops (82,787 and 20,432 before the mends, the same flow).
 
 **Layout.** RUN031
 
