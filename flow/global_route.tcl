@@ -76,7 +76,8 @@ global_route -start_incremental
 repair_design -slew_margin $drv_margin -cap_margin $drv_margin -max_wire_length 100
 unset_dont_use $slvt_cells
 set_dont_use $::env(DONT_USE)
-repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 3 -max_iterations 150 -skip_last_gasp -verbose
+# No iteration limit, since the resizer aborts when it reaches the limit in the middle of a move (repair stage)
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
 set_dont_use $slvt_cells
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells

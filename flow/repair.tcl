@@ -54,13 +54,14 @@ report_worst_slack -min
 # Repair setup with LVT cells first, unless a trial run asks to skip setup repair
 set setup_repair [expr {![info exists ::env(SETUP_REPAIR)] || $::env(SETUP_REPAIR)}]
 if {$setup_repair} {
-    # Let the repair swap critical cells to SLVT within the budget. Its main loop ignores the iteration
-    # limit in this OpenROAD and held the worst slack for hundreds of iterations in runs 015 and 016, so
-    # the worst 5% of the endpoints with three passes each bound it, and the swap of the critical cells
-    # to SLVT that ends the command does most of the work (-54 to -25 ps in run 016).
+    # Let the repair swap critical cells to SLVT within the budget. The worst 5% of the endpoints with
+    # three passes each bound it, and the swap of the critical cells to SLVT that ends the command does
+    # most of the work (-54 to -25 ps in run 016). No iteration limit is given: on run 031's netlist the
+    # repair reached its 150th iteration in the middle of a move and aborted in the resizer's journal
+    # (odb::dbDatabase::commitEco, signal 6), twice, at 13 and 14 threads.
     unset_dont_use $slvt_cells
     set_dont_use $::env(DONT_USE)
-    repair_timing -setup -setup_margin 10 -repair_tns 5 -max_passes 3 -max_iterations 150 -skip_last_gasp -verbose
+    repair_timing -setup -setup_margin 10 -repair_tns 5 -max_passes 3 -skip_last_gasp -verbose
     set_dont_use $slvt_cells
 }
 
