@@ -323,3 +323,14 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 101,920 placed cells; after the threshold swap sign-off reads setup -28.6 ps at SS (16
        endpoints), hold -5.7 ps at FF (3), slew at 285 pins at SS, drop 2.83% on VDD (lvs, slack, electrical and ir only)
      - `030 <030_grid_m6_iotlb.rst>`_
+   * - 031
+     - 55b72a8 (branch ``int``; mended RTL of 1a13a93)
+     - the mended RTL from synthesis, global route with the first slew repair bounded at 100 um; setup
+       repair without an iteration limit
+     - -47.0 after the tree's repair
+     - -2.28 after the tree's repair
+     - +4.0 at SS, -2.0 at FF after the tree's repair
+     - global route not ended at this row's commit
+     - not routed at this row's commit
+     - 84,758 synthesized cells, 101,967 after the tree's repair
+     - `031 <031_mended_rtl.rst>`_

@@ -1,0 +1,120 @@
+Run 031: the mended RTL from synthesis
+======================================
+
+This run lays out the RTL that mends the parking, merge and sweep faults (see the specification's
+Parking and replay, Misses and the merge check, and Invalidation). It is ``make global_route
+THREADS=13`` in a checkout of branch ``int`` at commit 55b72a8, with an empty build folder, on the
+flow of run 030 with two changes: the global-route stage's first slew repair bounds the wire length at
+100 um (commit ce7a07c), and setup repair has no iteration limit (commit 55b72a8).
+
+Synthesis
+---------
+
+The mends add the stream compare of stage I against the replaying slots (both ports), the narrowing
+told to the pending buffer's entries and to the fault park's slots, and the sweep marks of the walk
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - flops
+   * - RTL before the mends (same flow, this machine)
+     - 82,787
+     - 20,432
+   * - mended RTL (commit 1a13a93)
+     - 84,758
+     - 20,471
+
+Length bound on the global routes
+---------------------------------
+
+Run 030's flow was first rebuilt from synthesis on this machine at commit 82713fc (RTL before the
+mends, 6 threads). Its global-route figures equal run 030's to the tenth of a picosecond. On its
+repaired tree (``6_cts.odb``) the global-route stage was then run three ways, each from the same
+database (scratch copies of ``flow/global_route.tcl`` with the slew count of ``report_check_types
+-max_slew -violators`` added at the end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - setup WNS at SS
+     - TNS at SS
+     - hold WNS at FF
+     - pins over the slew limit
+     - instances
+   * - as in run 030
+     - -52.6 ps
+     - -8.50 ns
+     - +2.2 ps
+     - 462
+     - 107,737
+   * - ``-max_wire_length 100`` on both slew repairs
+     - -85.0 ps
+     - -6.00 ns
+     - +5.0 ps
+     - 14
+     - 108,593
+   * - ``-max_wire_length 100`` on the first slew repair only (commit ce7a07c)
+     - -47.3 ps
+     - -6.08 ns
+     - +6.3 ps
+     - 14
+     - 108,518
+
+The first repair inserted 713 buffers in 741 nets. With the bound on the second repair as well, that
+repair inserted 75 buffers after the timing repairs, and setup read 37.7 ps worse (the path was not
+read), so only the first repair has the bound.
+
+Repair after the tree
+---------------------
+
+The repair stage aborted twice, at 14 and at 13 threads, when its setup repair reached the 150
+iterations it was given, in the middle of a move:
+
+.. code-block:: text
+
+   150* |  0 |  118 |  29 |  0 |  4 | +0.0% | -96.706 | -34738.8 | -46461.3 | 2548 | u_pending_buffer.gen_half\[1\].u_half.slot_q\[8\]\[1\]_reg/D
+   ... stl_stack.h:232: std::stack<...>::top() ... Signal 6 received
+    6# odb::dbDatabase::commitEco(odb::dbBlock*)
+    7# rsz::Resizer::journalEnd()
+    8# rsz::RepairSetup::repairSetup_Legacy(...)
+
+Without the limit (commit 55b72a8) the stage took 966 s and the repair ended by its own bounds, the
+worst 5% of the violating endpoints with three passes each:
+
+.. code-block:: text
+
+   slow  setup WNS    -47.0 ps  TNS    -2284.1 ps  hold WNS      4.0 ps
+   fast  setup WNS    166.6 ps  TNS        0.0 ps  hold WNS     -2.0 ps
+   cells 101967, SLVT 1422 (1.4%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree and its repair
+     - run 027 (RTL before the mends, 150 iterations)
+     - run 031
+   * - setup WNS at SS
+     - -51.8 ps
+     - -47.0 ps
+   * - setup TNS at SS
+     - -7.0 ns
+     - -2.28 ns
+   * - cells
+     - 100,309
+     - 101,967
+   * - ``clk`` register skew at SS (tree stage's report)
+     - 129.7 ps
+     - 130.8 ps
+
+The tree stage's clock report reads 400.4 ps of mean insertion and 130.8 ps of register skew on
+``clk`` at SS, and 177.3 ps and 51.8 ps on ``hclk``.
+
+Not done at this record's commit
+--------------------------------
+
+Global route, detailed routing, the threshold swap, the GDS and sign-off were still to run when this
+record was written.

@@ -44,7 +44,14 @@ mutants 27 of 30 (90%) and 20 of 20 in control logic, the three survivors being 
 specification explains.
 Synthesis maps it to 84,758 cells and 20,471 flops (82,787 and 20,432 before the mends, the same flow).
 
-**Layout.** RUN031
+**Layout.** No routed database of the mended RTL exists yet, so every routed figure, sign-off run
+and layout picture below is of the RTL before the mends. Run 031 lays out the mended RTL from
+synthesis (`make global_route THREADS=13` at commit 55b72a8, then routing), with two flow changes:
+the global-route stage's first slew repair buffers every net longer than 100 um (commit ce7a07c), and
+setup repair runs without an iteration limit, since the resizer aborted at that limit on this netlist
+(commit 55b72a8). After the tree and its repair it reads setup at SS -47.0 ps (TNS -2.28 ns), hold at
+SS +4.0 ps and at FF -2.0 ps, and 101,967 cells, against -51.8 ps (TNS -7.0 ns) for the RTL before the
+mends in run 027 ([runs/031](runs/031_mended_rtl.rst)). Its later stages had not ended at this commit.
 
 **Earlier layouts**, all of the RTL before the mends:
 
@@ -162,6 +169,16 @@ Release 1.0 holds the RTL of commit 06f26b0. The RTL since then changes only to 
 the table above, each with a testbench case that fails without its mend. The outline is die 255.15 x 170.10 um, core (1.62, 1.08) to (253.53, 169.02) um, 622 rows.
 
 ### Open
+
+- The mended RTL has no routed database and no sign-off yet (run 031 above), so the table and every
+  item below that names a run are of the RTL before the mends. After the tree its repair leaves
+  101,967 cells, against 100,309 for the RTL before the mends, and the global-route stage's hold
+  repair and length bound add to that, so the planned size's margin (at most 102,900 placed cells) is
+  at risk.
+- Review findings left open (doc/design_review.rst): a stream whose slot replays a long list holds
+  its root port at ingress until the list has left (R3-3), and an invalidation's sweep stops
+  translation on both ports while it runs (R3-5). A write queued behind a write that waits for a slot
+  is left out of the drain set by the design (R3-2), but no directed case covers it.
 
 Release 1.0 (run 025) misses these targets, and run 028 the ones of its column. Each miss of run 028
 is in [signoff/pending](signoff/pending) with its figure and the attempts made.
@@ -284,8 +301,9 @@ views. A clean clone of commit c226862 (with the threshold swap stage) passed ev
 1,570 s at `THREADS=4`, beside run 028's 13-thread routing. A clean clone of commit 64c5f2e (run 028's record) passed every step
 in 1,325 s at `THREADS=12`. A clean clone of commit 9522523 (run 030's grid and global-route stage)
 passed every step in 3,413 s at `THREADS=2`, beside run 030's 13-thread routing. A clean clone of commit b7da62a
-passed every step in 3,453 s at `THREADS=2`, beside run 030's last stages and partial sign-off; later
-commits change only the README, the run records and the layout pictures.
+passed every step in 3,453 s at `THREADS=2`, beside run 030's last stages and partial sign-off. A clean
+clone of commit 55b72a8 (the mended RTL and its flow) passed every step in 1,270 s at `THREADS=3`,
+beside run 031's flow.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
