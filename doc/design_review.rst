@@ -213,8 +213,8 @@ nothing was.
      - serious
      - No change to the design, which marks such a write with its older write and leaves it out of
        the drain set. The specification now says so.
-     - ``+test=drain_park`` for the write that waits for a slot. A younger write behind it is not a
-       directed case.
+     - ``+test=drain_park``, whose second case has a younger write of the stream (a hit) behind the
+       write that waits for a slot, and completes the invalidation with both inside
    * - R3-3
      - A stream with 200 parked writes to uncached pages replays them one at a time, about 64,000
        cycles with 300-cycle reads, and its next write holds its port at ingress all that time.

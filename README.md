@@ -177,8 +177,7 @@ the table above, each with a testbench case that fails without its mend. The out
   at risk.
 - Review findings left open (doc/design_review.rst): a stream whose slot replays a long list holds
   its root port at ingress until the list has left (R3-3), and an invalidation's sweep stops
-  translation on both ports while it runs (R3-5). A write queued behind a write that waits for a slot
-  is left out of the drain set by the design (R3-2), but no directed case covers it.
+  translation on both ports while it runs (R3-5).
 - The protocol models (`make model`) follow the sweep rule of commit 5e5b386, under which every walk
   and fetch that starts after an invalidation's start fills and takes merges. Commit 1a13a93 marks
   the page walks of the sweep stale again, with merges until the sweep ends, and the models do not
