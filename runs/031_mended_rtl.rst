@@ -113,8 +113,58 @@ worst 5% of the violating endpoints with three passes each:
 The tree stage's clock report reads 400.4 ps of mean insertion and 130.8 ps of register skew on
 ``clk`` at SS, and 177.3 ps and 51.8 ps on ``hclk``.
 
-Not done at this record's commit
---------------------------------
+Global route
+------------
 
-Global route, detailed routing, the threshold swap, the GDS and sign-off were still to run when this
-record was written.
+The stage took 2,393 s, with 11 extra iterations against overflow (run 030: 4), and ended with none.
+Its first slew repair inserted 995 buffers in 992 nets under the length bound, its setup repair
+took 110 of the 2,213 failing endpoints (5%) and left 1,710 failing, and its hold repair found 2,463
+endpoints failing:
+
+.. code-block:: text
+
+   slow  global route: setup WNS   -170.6 ps  TNS  -135483.6 ps  hold WNS    -87.2 ps
+   fast  global route: setup WNS    149.3 ps  TNS        0.0 ps  hold WNS   -119.4 ps
+   global route overflow 0
+   slow  after repair: setup WNS    -73.1 ps  TNS   -46029.5 ps  hold WNS      0.7 ps
+   fast  after repair: setup WNS    149.3 ps  TNS        0.0 ps  hold WNS      2.0 ps
+   global route overflow after repair 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes
+     - run 030 (RTL before the mends)
+     - run 031
+   * - setup WNS / TNS at SS before the repair
+     - -136.7 ps / -49.5 ns
+     - -170.6 ps / -135.5 ns
+   * - hold WNS at SS / FF before the repair
+     - +0.5 / -20.6 ps
+     - -87.2 / -119.4 ps
+   * - setup WNS / TNS at SS after the repair
+     - -52.6 ps / -8.5 ns
+     - -73.1 ps / -46.0 ns
+   * - hold WNS at SS / FF after the repair
+     - +10.2 / +2.2 ps
+     - +0.7 / +2.0 ps
+   * - wire length of the first global route
+     - 1,351,759 um
+     - 1,418,602 um
+   * - M2 to M5 demand
+     - 57.7, 53.8, 55.7, 31.8%
+     - 59.8, 56.4, 57.5, 35.9%
+
+So the mended RTL's placement reads about as well as run 030's after the tree (-47.0 against -51.8 ps
+with placement wires) but far worse on its global routes, with 5% more wire and far more hold misses
+before the repair. A fresh global route of the stage's final database in a scratch session, with the
+same layers and adjustments, reads setup -101.6 ps and hold -25.4 ps (the same script on run 030's
+rebuilt database: -64.1 and -14.3 ps), so the routed figures are likely to be worse than the stage's.
+Its worst setup paths end at the walk cache's fill data registers (``drive_data_word``, from
+``fill_read_pointer`` through a NOR2x1 with a 235 ps slew on 19 fF), at the fault park's slot pages
+and at stage B of pipe 0, and the worst hold at the scan inputs of pending-buffer entry 4. The walk
+cache's logic is unchanged by the mends. Why the global routes read so much worse than the placement
+was not found.
+
+Detailed routing was not started: with setup at -73.1 ps and 1,710 endpoints failing on the global
+routes, routing would not have closed timing, and it would not have ended within the working session.

@@ -327,10 +327,10 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 55b72a8 (branch ``int``; mended RTL of 1a13a93)
      - the mended RTL from synthesis, global route with the first slew repair bounded at 100 um; setup
        repair without an iteration limit
-     - -47.0 after the tree's repair
-     - -2.28 after the tree's repair
-     - +4.0 at SS, -2.0 at FF after the tree's repair
-     - global route not ended at this row's commit
-     - not routed at this row's commit
+     - -47.0 after the tree's repair, -170.6 at the global routes, -73.1 after their repair
+     - -2.28 after the tree's repair, -135.5 at the global routes, -46.0 after their repair
+     - +0.7 at SS, +2.0 at FF after the global-route repair
+     - 0 after 11 extra iterations
+     - not routed (timing far from met at the global routes)
      - 84,758 synthesized cells, 101,967 after the tree's repair
      - `031 <031_mended_rtl.rst>`_

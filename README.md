@@ -51,7 +51,10 @@ the global-route stage's first slew repair buffers every net longer than 100 um 
 setup repair runs without an iteration limit, since the resizer aborted at that limit on this netlist
 (commit 55b72a8). After the tree and its repair it reads setup at SS -47.0 ps (TNS -2.28 ns), hold at
 SS +4.0 ps and at FF -2.0 ps, and 101,967 cells, against -51.8 ps (TNS -7.0 ns) for the RTL before the
-mends in run 027 ([runs/031](runs/031_mended_rtl.rst)). Its later stages had not ended at this commit.
+mends in run 027. Its global routes read far worse: -170.6 ps and TNS -135.5 ns before their repair
+and **-73.1 ps, TNS -46.0 ns** after it, with hold met (+0.7 ps at SS, +2.0 ps at FF), against -52.6 ps
+and TNS -8.5 ns in run 030, and 5% more wire. The cause was not found, and detailed routing was not
+started ([runs/031](runs/031_mended_rtl.rst)).
 
 **Earlier layouts**, all of the RTL before the mends:
 
@@ -171,7 +174,9 @@ the table above, each with a testbench case that fails without its mend. The out
 ### Open
 
 - The mended RTL has no routed database and no sign-off yet (run 031 above), so the table and every
-  item below that names a run are of the RTL before the mends. After the tree its repair leaves
+  item below that names a run are of the RTL before the mends. Its global routes miss setup by 73.1 ps
+  at SS with TNS -46.0 ns after their repair, against -47.0 ps and TNS -2.28 ns with placement wires,
+  and why they read so much worse than run 030's was not found. After the tree its repair leaves
   101,967 cells, against 100,309 for the RTL before the mends, and the global-route stage's hold
   repair and length bound add to that, so the planned size's margin (at most 102,900 placed cells) is
   at risk.
