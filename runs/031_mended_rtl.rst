@@ -155,6 +155,10 @@ endpoints failing:
      - 57.7, 53.8, 55.7, 31.8%
      - 59.8, 56.4, 57.5, 35.9%
 
+The placement already has 2.7% more wire: the legalized HPWL of the place stage is 744,614 um
+against 724,963 um for run 030's flow rebuilt on this machine, with the placer's final area 16,566
+against 16,287 um2 and its worst slack with ideal clocks -76.3 against -70.3 ps.
+
 So the mended RTL's placement reads about as well as run 030's after the tree (-47.0 against -51.8 ps
 with placement wires) but far worse on its global routes, with 5% more wire and far more hold misses
 before the repair. A fresh global route of the stage's final database in a scratch session, with the
