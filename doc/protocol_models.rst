@@ -100,15 +100,22 @@ The message model
 
 A walk reads each table entry in one step and registers the data in a later one, so a walk can be
 older than a page response (the race that the ``pre_response`` flag covers) and older than a table
-change. When a walk takes a level 2 pointer, its waiters of the other page are marked for re-lookup.
-A walk or context fetch that starts during an invalidation's sweep is not stale. A page walk then reads
-level 2 from memory, because its walk cache probe waits for the sweep, which clears the one entry. With
-two writes in the runs with an invalidation, the model cannot show a walk that reads the walk cache
-before its sweep, since a third write would be needed to read the IOTLB entry that such a walk fills
-after completion. The testbench run ``sweep_merges`` covers that rule, because every entry on the
-page's path must be read again after an invalidation of all or of the page. The stages B, R and T are one place that holds one write, re-lookup or replay. The steps that
-take no time from the outside (release to egress, move to the store, slot request, page request, slot
-release) are done before the next outside event.
+change. Once a walk has taken a level 2 pointer, a step of its own tells its waiters of the other page,
+which are marked for re-lookup. The walk may end before that step, as the design's walker drops a
+narrowing not yet reported when the walk ends, and the walk end then marks them. A replay that waits
+on the walk in its descriptor entry is replayed at the walk end only.
+
+A context fetch that starts after an invalidation's start is not stale. A page walk that starts during
+the sweep is stale, so it fills neither the IOTLB nor the walk cache, but it takes merges until the
+sweep step that takes the drain set. It reads level 2 from memory, because its walk cache probe waits
+for the sweep, which clears the one entry. The model gives a context no table root of its own, so it
+cannot show why such a walk must fill nothing (its root can come from a context read before the
+start). The testbench run ``sweep_merges`` covers that rule, because the leaf of a page walked during
+the sweep must be read again by the first write of the page after completion.
+
+The stages B, R and T are one place that holds one write, re-lookup or replay. The steps that take no
+time from the outside (release to egress, move to the store, slot request, page request, slot release)
+are done before the next outside event.
 
 The model leaves out a third stream and a second slot, so it does not cover two slots replaying at
 once or the choice between free slots. With three streams, two slots and three writes it passed 9
@@ -146,16 +153,21 @@ The pipeline model
 
 Each rule firing is one clock cycle. The outside events of the cycle (a new write on each port, fabric
 ready on each port, the walk advancing, a page response or an invalidation) are parameters of the
-rule. A walk reads its leaf (or the context entry) when it narrows and ends in a later cycle. In the
-cycle after a page walk narrows, its waiters of the other page are marked for re-lookup. An
-invalidation marks stale the walk entry in flight when it starts, and one allocated later is not stale.
-A filled entry goes through DONE, FILL, HOLD1 and HOLD2 and is free in the next cycle.
+rule. A walk reads its leaf (or the context entry) when it narrows and ends in a later cycle. In each
+cycle after a page walk narrows in which it does not end, its waiters of the other page are marked for
+re-lookup, and a replay that waits on it for the other page is replayed. A filled entry goes through
+DONE, FILL, HOLD1 and HOLD2 and is free in the next cycle.
+
+An invalidation marks stale the walk entry in flight when it starts, one allocated in that cycle
+included. A context fetch allocated later is not stale. A page walk allocated in a later cycle of the
+sweep is stale and takes merges up to the last sweep cycle, in which the drain set is taken, so every
+write that merged into it is in the drain set. A page walk allocated after the sweep is not stale.
 
 The model leaves out more than one stream on a port, so it does not cover a hit of another stream
 passing a miss on the same port or two writes entering one egress queue in a cycle. It also leaves out
 a second walk entry, more banks and ways, the walk cache, 2 MB and 1 GB leaves, faults above level 1,
-bus errors, the second skid entry, deeper egress queues, a second slot and a second invalidation in a
-run.
+bus errors, the second skid entry, deeper egress queues, a second slot, a second invalidation in a
+run and the table root of a context.
 
 Results
 -------
@@ -169,14 +181,14 @@ Results
      - run time, 2 threads
      - result
    * - message model
-     - 3,484,610
-     - 7,781,873
-     - 85 s
+     - 3,607,624
+     - 8,028,568
+     - 90 s
      - no error
    * - pipeline model
-     - 751,969
-     - 2,329,676
-     - 157 s
+     - 797,541
+     - 2,463,058
+     - 170 s
      - no error
 
 About two thirds of each run time is the liveness proof, which rumur does after the search.
@@ -187,8 +199,11 @@ Seeded faults
 Each finding of the design review and of the second review was put back into one model, by the
 ``FAULT`` constant, and the model found it. The faults numbered 31 and up are readings of the rules
 that the models had to decide, and the mutations that show the ownership and order checks failing.
-The length is the number of steps (message model) or cycles (pipeline model) in the counterexample.
-For a liveness failure it is the path to the first state from which no write can complete.
+The length is the number of steps (message model) or cycles (pipeline model) in the trace that rumur
+prints. For a liveness failure the trace leads to a state from which no write can complete, though not
+always by the shortest path. The finding R3-1 of the review of the parking, merge and sweep mends (a
+page walk of the sweep built from a context read before the start) is not seeded, because neither model
+gives a context a table root of its own.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +217,7 @@ For a liveness failure it is the path to the first state from which no write can
      - no reservation at entry to B, so T waits for a pending-buffer entry
      - pipeline
      - liveness
-     - 8
+     - 9
    * - DR-2 (2)
      - a filled entry is held while a lookup that read the bank before the fill is in R or T
      - pipeline
@@ -212,7 +227,7 @@ For a liveness failure it is the path to the first state from which no write can
      - a miss that matches a DONE, FILL or HOLD entry waits on it
      - pipeline
      - liveness
-     - 20
+     - 16
    * - DR-4 (4)
      - a waiter whose page the 4 KB leaf does not cover takes it
      - message
@@ -257,17 +272,17 @@ For a liveness failure it is the path to the first state from which no write can
      - context waiters look the context up again in the cache
      - message
      - liveness
-     - 10
+     - 28
    * - R2-4 (24)
      - a replay uses the context that the stream had when it parked
      - message
      - removed context after completion
-     - 28
+     - 34
    * - R2-5 (25)
      - a filled entry is held while a lookup in R or T carries its page
      - pipeline
      - liveness
-     - 15
+     - 23
    * - R2-6 (26)
      - no ``pre_response`` re-walk
      - message
@@ -297,12 +312,12 @@ For a liveness failure it is the path to the first state from which no write can
      - a replay whose context fetch faults is replayed again
      - message
      - liveness
-     - 23
+     - 24
    * - slot wait (33)
      - a new write behind SLOT_WAIT entries is looked up
      - message
      - deadlock
-     - 35
+     - 33
    * - park order (35)
      - only the faulting writes of a stream park (the second case of DR-5)
      - message
@@ -332,7 +347,8 @@ drain set. The bar stays, because it costs one gate and does not depend on the s
 Counterexamples
 ---------------
 
-Each counterexample is the shortest that the breadth-first search found. The writes are named by
+A counterexample of an assertion, an invariant or a deadlock is the shortest that the breadth-first
+search found. For a liveness failure the text tells how the writes get stuck. The writes are named by
 stream and page (S0 A is a write of stream 0 to page A).
 
 DR-1
@@ -397,8 +413,9 @@ R2-3
   looks the context up again, misses and fetches again, forever.
 
 R2-4
-  S0 parks, software moves S0's context and invalidates it (the parked writes do not hold it up), then
-  answers. The replay leaves with the context from before the invalidation.
+  S0 parks and software answers. Before the replay starts, software moves S0's context and invalidates
+  it (the parked writes do not hold it up). The replay leaves with the context from before the
+  invalidation.
 
 R2-6
   S0 B faults and parks. S1 B misses and its walk reads B as not present. Software maps B and
@@ -426,9 +443,9 @@ Context fault on a replay
   The replay outcomes list no outcome for a replay that waits on a context fetch that ends in a
   context fault or a context bus error. Read as "replay the same head when the walk ends", the replay
   misses the context cache again (a faulted fetch fills nothing), fetches again, and loops (fault 32:
-  S0 parks, software removes S0's context and invalidates it, then answers). The fix: the head is
-  replayed with the forced status faulted, or bus error, as a pending-buffer waiter of the fetch
-  would leave.
+  S0 parks, software answers, then removes S0's context and invalidates it while the first replay is
+  in flight). The fix: the head is replayed with the forced status faulted, or bus error, as a
+  pending-buffer waiter of the fetch would leave.
 
 Decisions
 ---------

@@ -5,9 +5,9 @@
 -- choice between free slots), a second root port, timing (every step is
 -- atomic and B to T is one place), walk levels 4 and 3 (both pages sit in
 -- one 2 MB region), ASID invalidation (one ASID, so it equals "all"),
--- context bus errors, and more than one invalidation or table change in
--- a run.  Runs with faults and responses have three writes, runs with an
--- invalidation two.
+-- context bus errors, a table root for each context, and more than one
+-- invalidation or table change in a run.  Runs with faults and responses
+-- have three writes, runs with an invalidation two.
 
 const
   STREAMS: 2;
@@ -108,6 +108,7 @@ type
     page: page_t;
     stream: stream_t;
     stale: boolean;
+    sweep_walk: boolean;
     pre_response: boolean;
     data_l2: l2_entry_t;
     data_present: boolean;
@@ -317,7 +318,7 @@ begin
   if walk[w].state = W_FREE | walk[w].state = W_CONTEXT_READ | walk[w].state = W_CONTEXT_DATA then
     return false;
   end;
-  if walk[w].stale then
+  if walk[w].stale & !(walk[w].sweep_walk & inval.state = I_SWEEP) then
     return false;
   end;
   -- both pages share one 2 MB region, so the wide compare always matches
@@ -560,7 +561,9 @@ procedure start_page_walk(w: walk_t; p: page_t);
 begin
   undefine walk[w];
   walk[w].page := p;
-  walk[w].stale := false;
+  -- a walk of the sweep fills nothing, but takes merges until the sweep ends
+  walk[w].sweep_walk := inval.state = I_SWEEP;
+  walk[w].stale := walk[w].sweep_walk;
   walk[w].pre_response := false;
   for k: slot_t do
     walk[w].old_data[k] := false;
@@ -585,6 +588,7 @@ begin
   undefine walk[w];
   walk[w].stream := s;
   walk[w].stale := false;
+  walk[w].sweep_walk := false;
   walk[w].pre_response := false;
   for k: slot_t do
     walk[w].old_data[k] := false;
@@ -1319,6 +1323,26 @@ begin
 end;
 end;
 
+-- A walk that has narrowed to its page tells its waiters of the other page, which look up again. The
+-- walk may end first, when its walk end takes them instead.
+ruleset w: walk_t do
+rule "narrowing told"
+  !busy & (walk[w].state = W_L1_READ | walk[w].state = W_L1_DATA) &
+  exists i: pb_t do
+    pb[i].valid & pb[i].state = WAIT_WALK & pb[i].walk = w & write_page[pb[i].write] != walk[w].page
+  end
+==>
+begin
+  for i: pb_t do
+    if pb[i].valid & pb[i].state = WAIT_WALK & pb[i].walk = w & write_page[pb[i].write] != walk[w].page then
+      undefine pb[i].walk;
+      pb[i].state := RELOOKUP;
+    end;
+  end;
+  settle();
+end;
+end;
+
 ruleset w: walk_t do
 rule "read data returns"
   !busy &
@@ -1350,13 +1374,6 @@ begin
         walk_cache.valid := true;
         walk_cache.entry := L2_TABLE;
         undefine walk_cache.gen;
-      end;
-      -- the compare narrows to the walk's page, and waiters of the other page look up again
-      for i: pb_t do
-        if pb[i].valid & pb[i].state = WAIT_WALK & pb[i].walk = w & write_page[pb[i].write] != walk[w].page then
-          undefine pb[i].walk;
-          pb[i].state := RELOOKUP;
-        end;
       end;
       walk[w].state := W_L1_READ;
       undefine walk[w].data_l2;
@@ -1403,6 +1420,7 @@ begin
   for w: walk_t do
     if walk[w].state != W_FREE then
       walk[w].stale := true;
+      walk[w].sweep_walk := false;
     end;
   end;
   for c: stream_t do
@@ -1510,6 +1528,13 @@ begin
     end;
     if FAULT = R22 & ingress.valid then
       ingress.drain := true;
+    end;
+  end;
+
+  -- walks of the sweep take no more merges
+  for w: walk_t do
+    if walk[w].state != W_FREE then
+      walk[w].sweep_walk := false;
     end;
   end;
   inval.state := I_DRAIN;

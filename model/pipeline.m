@@ -6,8 +6,9 @@
 -- more than one bank and way (both pages sit in two sets of bank 0), the
 -- walk cache, 2 MB and 1 GB leaves and faults above level 1, bus errors,
 -- the second skid entry, egress queue entries beyond one (one entry and
--- the output register make two credits), a second slot, and more than
--- one invalidation (page 0 or the context of port 0) in a run.  The table is read when a walk narrows,
+-- the output register make two credits), a second slot, a table root
+-- for each context, and more than one invalidation (page 0 or the
+-- context of port 0) in a run.  The table is read when a walk narrows,
 -- so a walk can be older than a page response.
 
 const
@@ -118,6 +119,7 @@ type
     page: page_t;
     stream: port_t;
     stale: boolean;
+    sweep_walk: boolean;
     pre_response: boolean;
     status: status_t;
     gen: gen_t;
@@ -305,7 +307,11 @@ begin
   if prev.walk[w].state = W_FREE then
     return false;
   end;
-  if prev.walk[w].kind != PAGE_WALK | prev.walk[w].stale then
+  if prev.walk[w].kind != PAGE_WALK then
+    return false;
+  end;
+  -- a walk of the sweep takes merges up to the snapshot cycle
+  if prev.walk[w].stale & !(prev.walk[w].sweep_walk & prev.inval.state = I_SWEEP) then
     return false;
   end;
   -- both pages share one 2 MB region, so the wide compare always matches
@@ -475,7 +481,9 @@ begin
   else
     u.walk[w].stream := s;
   end;
-  u.walk[w].stale := false;
+  -- a page walk of the sweep fills nothing, but takes merges until the sweep ends
+  u.walk[w].sweep_walk := kind = PAGE_WALK & prev.inval.state = I_SWEEP;
+  u.walk[w].stale := u.walk[w].sweep_walk;
   u.walk[w].pre_response := false;
   allocated_now[w] := true;
 end;
@@ -593,8 +601,11 @@ begin
         end;
       end;
     case W_NARROW:
-      -- a cycle after the compare narrows, waiters of the other page look up again
-      if prev.walk[w].kind = PAGE_WALK then
+      -- From the cycle after the compare narrows, the narrowing may be told to the waiters of the other
+      -- page, which look up again. The walk may end first, when its walk end takes them instead.
+      if advance then
+        u.walk[w].state := W_DONE;
+      elsif prev.walk[w].kind = PAGE_WALK then
         for i: pb_t do
           if u.pb[i].valid & u.pb[i].state = WAIT_WALK & u.pb[i].walk = w &
              write_page[u.pb[i].write] != prev.walk[w].page then
@@ -608,9 +619,6 @@ begin
           undefine u.slot.walk;
           u.slot.state := S_REPLAY;
         end;
-      end;
-      if advance then
-        u.walk[w].state := W_DONE;
       end;
     case W_DONE:
       walk_ends(w);
@@ -1103,6 +1111,7 @@ begin
       for w: walk_t do
         if u.walk[w].state != W_FREE then
           u.walk[w].stale := true;
+          u.walk[w].sweep_walk := false;
         end;
       end;
     end;
@@ -1136,6 +1145,13 @@ begin
       for i: pb_t do
         if u.pb[i].valid & u.pb[i].state != PARK & u.pb[i].state != SLOT_WAIT then
           u.pb[i].drain := true;
+        end;
+      end;
+
+      -- walks of the sweep take no more merges
+      for w: walk_t do
+        if u.walk[w].state != W_FREE then
+          u.walk[w].sweep_walk := false;
         end;
       end;
     end;
