@@ -1270,10 +1270,10 @@ shift simulation flushes all 16 chains.
 Protocol models
 ~~~~~~~~~~~~~~~
 
-Two Murphi models are planned, run by ``make model`` outside CI with rumur (C compiled with -O2
--mcx16, idle fields left undefined). A model that runs past five minutes is cut down. Their findings and
-the decisions their writer had to take will be added here, and each counterexample becomes a
-``+test=review`` case.
+Two Murphi models are run by ``make model`` outside CI with rumur (C compiled with -O2 -mcx16, idle
+fields left undefined), each cut down to run in under five minutes on two threads. Their results, the
+decisions their writer had to take and the seeded faults that each must find are in the protocol
+models document.
 
 .. list-table::
    :header-rows: 1
@@ -1288,10 +1288,11 @@ the decisions their writer had to take will be added here, and each counterexamp
        descriptor entries. A message that a state does not expect is an error.
      - bank timing, AXI beats, field widths, counters
    * - pipeline model
-     - stages B, R and T of both ports cycle by cycle, with one bank, two walk entries, two
-       pending-buffer entries per port, fills, the two-cycle hold, the merge compare, the stall in T and
-       the stale marking of an invalidation, with only the stalls and bypasses stated above
-     - AXI, the fault park (replays enter as inputs), the AHB side
+     - stages B, R and T of both ports cycle by cycle, with one bank, one walk entry, two
+       pending-buffer entries per port, three descriptor entries and one slot, fills, the two-cycle
+       hold, the merge compare, the stall in T and the stale marking of an invalidation
+     - AXI, the walk cache, more than one stream on a port, a second walk entry or slot, 2 MB and
+       1 GB leaves, bus errors, a table root for each context, the AHB side
 
 Both models check ownership of walk entries and slots, the translation each write leaves with, stream
 order and deadlock.

@@ -183,10 +183,10 @@ the table above, each with a testbench case that fails without its mend. The out
 - Review findings left open (doc/design_review.rst): a stream whose slot replays a long list holds
   its root port at ingress until the list has left (R3-3), and an invalidation's sweep stops
   translation on both ports while it runs (R3-5).
-- The protocol models (`make model`) follow the sweep rule of commit 5e5b386, under which every walk
-  and fetch that starts after an invalidation's start fills and takes merges. Commit 1a13a93 marks
-  the page walks of the sweep stale again, with merges until the sweep ends, and the models do not
-  have that yet.
+- The protocol models cannot show review finding R3-1, since neither gives a context its own table
+  root, so only the testbench covers it. The specification's walk entries are held exactly two cycles
+  after their fill, but the RTL extends the hold while a write in R matches the entry
+  (`hold_extend` in `rtl/walk_table.sv`), which neither the text nor the pipeline model covers.
 
 Release 1.0 (run 025) misses these targets, and run 028 the ones of its column. Each miss of run 028
 is in [signoff/pending](signoff/pending) with its figure and the attempts made.
