@@ -170,5 +170,54 @@ and at stage B of pipe 0, and the worst hold at the scan inputs of pending-buffe
 cache's logic is unchanged by the mends. Why the global routes read so much worse than the placement
 was not found.
 
+Trials of the global-route stage
+--------------------------------
+
+The stage was run four more ways on run 031's repaired tree, each from the same ``6_cts.odb`` on 4
+or 5 threads (scratch copies of ``flow/global_route.tcl`` with the slew count of
+``report_check_types -max_slew -violators`` added at the end). The first row repeats the stage
+exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - setup WNS at SS
+     - TNS at SS
+     - hold WNS at SS / FF
+     - pins over the slew limit
+     - instances
+   * - as run (length bound 100 um, setup repair of 5% of the failing endpoints)
+     - -73.1 ps
+     - -46.0 ns
+     - +0.7 / +2.0 ps
+     - 11
+     - 111,623
+   * - no length bound
+     - -67.3 ps
+     - -23.0 ns
+     - +6.1 / -15.9 ps
+     - 711
+     - 110,584
+   * - length bound 150 um
+     - -72.3 ps
+     - -24.7 ns
+     - +6.6 / -15.4 ps
+     - 403
+     - 110,764
+   * - length bound 100 um, setup repair of 20% (commit SHA20)
+     - -60.4 ps
+     - -33.7 ns
+     - +4.8 / +2.1 ps
+     - 11
+     - 111,740
+
+With the 100 um bound the first repair inserted 995 buffers, and with 150 um 179, and the resizer
+warns that a bound under 151 um lengthens wire delays (RSZ-0065). Without the bound, or at 150 um,
+hold at FF stays at -15 to -16 ps at a pending-buffer status register, which the hold repair does
+not mend, and hundreds of pins stay over the slew limit. The fifth of the endpoints with the 100 um
+bound is the only variant better than the stage on every figure, and the flow takes it. It has not
+been run through routing.
+
 Detailed routing was not started: with setup at -73.1 ps and 1,710 endpoints failing on the global
 routes, routing would not have closed timing, and it would not have ended within the working session.
