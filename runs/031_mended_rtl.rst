@@ -205,7 +205,7 @@ exactly:
      - +6.6 / -15.4 ps
      - 403
      - 110,764
-   * - length bound 100 um, setup repair of 20% (commit SHA20)
+   * - length bound 100 um, setup repair of 20% (commit a924f05)
      - -60.4 ps
      - -33.7 ns
      - +4.8 / +2.1 ps
