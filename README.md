@@ -54,7 +54,10 @@ SS +4.0 ps and at FF -2.0 ps, and 101,967 cells, against -51.8 ps (TNS -7.0 ns) 
 mends in run 027. Its global routes read far worse: -170.6 ps and TNS -135.5 ns before their repair
 and **-73.1 ps, TNS -46.0 ns** after it, with hold met (+0.7 ps at SS, +2.0 ps at FF), against -52.6 ps
 and TNS -8.5 ns in run 030, and 5% more wire. The cause was not found, and detailed routing was not
-started ([runs/031](runs/031_mended_rtl.rst)).
+started. Of four trials of the global-route stage on the same tree, a setup repair of the worst fifth
+of the failing endpoints gave -60.4 ps and TNS -33.7 ns with hold and slew still met, and the flow
+takes it since commit a924f05; the other trials, without the length bound or at 150 um, left hold at
+FF at -15 ps and hundreds of pins over the slew limit ([runs/031](runs/031_mended_rtl.rst)).
 
 **Earlier layouts**, all of the RTL before the mends:
 
@@ -311,7 +314,9 @@ in 1,325 s at `THREADS=12`. A clean clone of commit 9522523 (run 030's grid and 
 passed every step in 3,413 s at `THREADS=2`, beside run 030's 13-thread routing. A clean clone of commit b7da62a
 passed every step in 3,453 s at `THREADS=2`, beside run 030's last stages and partial sign-off. A clean
 clone of commit 55b72a8 (the mended RTL and its flow) passed every step in 1,270 s at `THREADS=3`,
-beside run 031's flow.
+beside run 031's flow, and a clean clone of commit 5f10034 in 1,467 s at `THREADS=3`, beside four
+trials of the global-route stage; later commits change only the global-route stage, which CI does
+not run, the README and the run records.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
