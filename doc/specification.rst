@@ -138,8 +138,11 @@ read ID. The states are ``FREE``, ``WALKING``, ``DONE``, ``FILL``, ``HOLD`` and 
   walk in ``DONE``, ``FILL`` or ``HOLD`` that has a translation and is not stale takes the translation
   in T and goes on as a hit.
 * A translated walk that is not stale issues its IOTLB fill, which wins its bank in B. The entry is
-  then held for exactly two more cycles, because the lookups that read the bank before the fill are in
-  R and T, and is freed after them.
+  then held for two more cycles, because the lookups that read the bank before the fill are in R and
+  T, and is freed after them unless a write in R matches it. Such a write takes the translation in T
+  from the compare registered in R, so the entry stays in ``HOLD`` for as long as some write in R
+  matches it, and a port that writes inside the walk's page or leaf region in every cycle keeps the
+  entry out of use for as long as it does so.
 * A stale, faulted or bus-error walk and every context fetch accept no merges in ``DONE`` and free the
   cycle after the waiters were told.
 
