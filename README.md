@@ -187,9 +187,10 @@ the table above, each with a testbench case that fails without its mend. The out
   its root port at ingress until the list has left (R3-3), and an invalidation's sweep stops
   translation on both ports while it runs (R3-5).
 - The protocol models cannot show review finding R3-1, since neither gives a context its own table
-  root, so only the testbench covers it. The specification's walk entries are held exactly two cycles
-  after their fill, but the RTL extends the hold while a write in R matches the entry
-  (`hold_extend` in `rtl/walk_table.sv`), which neither the text nor the pipeline model covers.
+  root, so only the testbench covers it. A filled walk entry stays in `HOLD` beyond its two cycles for
+  as long as a write in R matches it (`hold_extend` in `rtl/walk_table.sv`, stated in the
+  specification's Walk entries), so a port that writes inside the walk's page in every cycle keeps the
+  entry out of use; the pipeline model does not cover the extension, and no run measures its effect.
 
 Release 1.0 (run 025) misses these targets, and run 028 the ones of its column. Each miss of run 028
 is in [signoff/pending](signoff/pending) with its figure and the attempts made.
