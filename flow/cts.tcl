@@ -400,8 +400,12 @@ dict for {iterm hookup} $hookups {
 close $channel
 puts "cts: [dict size $hookups] macros hung on the register tree, $outside outside a lead of 30 to 50 ps"
 
-# Give the trunk nets double spacing. Double width is not used because the kit's width tables allow only
-# odd multiples of 1, 5, 9 and more tracks, and the deck refuses even multiples on M4 to M7.
+# Give the trunk nets ahead of the clock gates double spacing. Double width is not used because the kit's
+# width tables allow only odd multiples of 1, 5, 9 and more tracks, and the deck refuses even multiples on
+# M4 to M7. The nets behind the gates keep the default rule: on run 031's tree, with the rule on all 942
+# trunk nets (894 of them behind gates), a few global-route cells in the pending buffer's gate clusters and
+# the walk cache's macro channels took about 200 tracks of overflow each, and the global routes read -170.6
+# ps at SS before their repair; with the rule on the 48 nets ahead of the gates alone, -95.7 ps.
 set widths {}
 set spacings {}
 foreach layer {M2 M3 M4 M5 M6 M7} {
@@ -413,7 +417,7 @@ create_ndr -name clock_trunk -width $widths -spacing $spacings
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunks 0
 set leaves 0
-foreach net [clock_nets $clock_roots 1] {
+foreach net [clock_nets $clock_roots 0] {
     set leaf 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![passes_clock [$iterm getInst] 1] && ![[[$iterm getInst] getMaster] isBlock]} {
@@ -428,7 +432,7 @@ foreach net [clock_nets $clock_roots 1] {
         incr trunks
     }
 }
-puts "cts: clock_trunk rule on $trunks trunk nets, $leaves leaf nets left on the default rule"
+puts "cts: clock_trunk rule on $trunks trunk nets ahead of the gates, $leaves leaf nets there left on the default rule"
 
 # Order the scan chains by clock leaf
 source flow/scan_order.tcl
