@@ -334,3 +334,14 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - not routed (timing far from met at the global routes)
      - 84,758 synthesized cells, 101,967 after the tree's repair
      - `031 <031_mended_rtl.rst>`_
+   * - 032
+     - a924f05 (branch ``int``; mended RTL of 1a13a93; run from 706544d, sign-off at d220d8b)
+     - run 031's tree, the global route of its trial with setup repair of a fifth of the failing
+       endpoints, detailed route (bounded at pass 10), threshold swap, whole sign-off with --record
+     - -60.4 at the global routes after their repair, -83.3 routed, -2.4 in sign-off after the swap
+     - -33.7 at the global routes, -20.2 routed, -0.005 in sign-off after the swap
+     - sign-off +7.6 at SS, +0.4 at FF
+     - 0 after 11 extra iterations
+     - 0 router violations after pass 10; sign-off's routing, lvs and drc pass
+     - 105,923 placed cells, 16,944 um2; SIGNOFF FAIL with 25 passed (slack, clocks, electrical failed)
+     - `032 <032_mended_rtl_routed.rst>`_

@@ -8,10 +8,10 @@ page request goes out, and is retried in arrival order when the page response ar
 level, `tsumebite_iommu`, in SystemVerilog, laid out on ASAP7 with M8 and M9 removed at 1.0 GHz, with
 21 SRAM macros.
 
-![Placement of run 030: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
+![Placement of run 032: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
 
-The picture shows the final database of run 030 (after release 1.0, whose database is run 025's), and [runs/layout_routed.png](runs/layout_routed.png) shows its
-signal wires by layer. You can draw both for any routed database with `make layout-picture PICTURE_ODB=FILE`.
+The picture shows the final database of run 032 (the mended RTL, after release 1.0, whose database is
+run 025's), and [runs/layout_routed.png](runs/layout_routed.png) shows its signal wires by layer. You can draw both for any routed database with `make layout-picture PICTURE_ODB=FILE`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level contract
 [doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst),
@@ -41,82 +41,86 @@ Sign-off's function checks on it (`signoff run signoff/tsumebite_iommu.toml --on
 lock,design,bench,coverage,mutants -j 2` at commit f5fe458, which is no sign-off and writes no record)
 pass: bench 16 of 16 items, 99.67% of lines (2,409 of 2,417), 98.96% of branches (860 of 869), and
 mutants 27 of 30 (90%) and 20 of 20 in control logic, the three survivors being those the
-specification explains.
+specification explains. Run 032's whole sign-off (below) gives the same figures.
 Synthesis maps it to 84,758 cells and 20,471 flops (82,787 and 20,432 before the mends, the same flow).
 
-**Layout.** No routed database of the mended RTL exists yet, so every routed figure, sign-off run
-and layout picture below is of the RTL before the mends. Run 031 lays out the mended RTL from
-synthesis (`make global_route THREADS=13` at commit 55b72a8, then routing), with two flow changes:
-the global-route stage's first slew repair buffers every net longer than 100 um (commit ce7a07c), and
-setup repair runs without an iteration limit, since the resizer aborted at that limit on this netlist
-(commit 55b72a8). After the tree and its repair it reads setup at SS -47.0 ps (TNS -2.28 ns), hold at
-SS +4.0 ps and at FF -2.0 ps, and 101,967 cells, against -51.8 ps (TNS -7.0 ns) for the RTL before the
-mends in run 027. Its global routes read far worse: -170.6 ps and TNS -135.5 ns before their repair
-and **-73.1 ps, TNS -46.0 ns** after it, with hold met (+0.7 ps at SS, +2.0 ps at FF), against -52.6 ps
-and TNS -8.5 ns in run 030, and 5% more wire. The cause was not found, and detailed routing was not
-started. Of four trials of the global-route stage on the same tree, a setup repair of the worst fifth
-of the failing endpoints gave -60.4 ps and TNS -33.7 ns with hold and slew still met, and the flow
-takes it since commit a924f05; the other trials, without the length bound or at 150 um, left hold at
-FF at -15 ps and hundreds of pins over the slew limit ([runs/031](runs/031_mended_rtl.rst)).
+**Layout.** Run 032 is the latest whole sign-off on record, and [runs/signoff.csv](runs/signoff.csv)
+and [signoff/pending](signoff/pending) come from it. It lays out the mended RTL: run 031's synthesis,
+placement and tree (`make global_route THREADS=13` at commit 55b72a8), the global routes of run 031's
+trial with setup repair of the worst fifth of the failing endpoints (the flow's global-route stage
+since commit a924f05), then `make route eco_vt finish THREADS=13` at commit 706544d. The router ended
+its bounded pass 10 with **no violation** after 1 h 48 min. Setup read -83.3 ps at SS routed (TNS
+-20.2 ns) and -18.0 ps (TNS -0.07 ns) after the threshold swap, with hold met at both corners.
+Sign-off (`signoff run signoff/tsumebite_iommu.toml -j 13 --record` at commit d220d8b, 53 min) gave
+**SIGNOFF FAIL** with 25 checks passed, routing, lvs and drc among them, and three failed:
 
-**Earlier layouts**, all of the RTL before the mends:
+- slack: setup at SS misses by 2.4 ps at 3 of 42,306 endpoints (TNS -4.9 ps), an input path from
+  `prq_ready` to a fault-park slot state register whose gates are all SLVT already. Hold is met at
+  every corner (+0.4 ps at FF).
+- electrical: slew over the limit at 4 pins at SS and TT and 5 at FF, all on one clock trunk net (the
+  walk table's broadcast clock gate and three IOTLB macro clock buffers, 346 ps against 320 ps at SS).
+- clocks: clock slew 102.1 ps at 19 register clock pins at TT (at most 60), and port skew 72.9 ps at
+  SS, 58.5 at TT and 51.5 at FF (at most 50).
+
+The project's own checks on its final database pass except the placed-cell margin (105,923 cells
+against at most 102,900) and the clock report (`clk` register skew 194.8 ps at SS against 40)
+([runs/032](runs/032_mended_rtl_routed.rst)).
+
+**Earlier layouts**, of the RTL before the mends unless said:
 
 - **Run 025** built release 1.0: `make signoff THREADS=13 SIGNOFF_FLAGS="-j 13 --record"` in a clean
   checkout of commit 2ad005e, from synthesis to the 15 hand-off views. Its sign-off gave **SIGNOFF
   FAIL** with 23 checks passed and routing, lvs, slack, clocks and electrical failed
   ([runs/025](runs/025_release_candidate.rst)). The `--release` run on the same database is reported
   below the table.
-- **Run 028** is the latest whole sign-off on record, and [runs/signoff.csv](runs/signoff.csv) and
-  [signoff/pending](signoff/pending) come from it. It routes run 027's tree (tree buffers moved back to
-  their loads, commit 78cc408) and runs the threshold swap ECO (commit ca0c927). Its sign-off
-  (`signoff run signoff/tsumebite_iommu.toml -j 13 --record`, 92 min) gave **SIGNOFF FAIL** with 23
-  checks passed and routing, lvs, slack, clocks and electrical failed
-  ([runs/028](runs/028_tree_buffers_routed.rst)).
-- **Run 030** moves the grid's M6 quarter groups off the third IOTLB column (commit 66287c2) and repairs
-  slew and load twice on the global routes (commit 2a5bf71). The router left 17 violations and no short
-  (run 028: 62 and 19), and four checks of sign-off on its final database (`--only
-  lvs,slack,electrical,ir`, no record) read lvs passing, setup at SS -28.6 ps at 16 endpoints, hold at
-  FF -5.7 ps at 3 endpoints, slew at 285 pins at SS and the static drop passing at 2.83% on VDD
-  ([runs/030](runs/030_grid_m6_iotlb.rst)). Its whole sign-off was not run.
+- **Run 028** routes run 027's tree (tree buffers moved back to their loads, commit 78cc408) and runs
+  the threshold swap ECO (commit ca0c927). Its sign-off gave **SIGNOFF FAIL** with 23 checks passed and
+  routing (61 markers, 19 shorts over the IOTLB macros), lvs, slack (-63.9 ps), clocks and electrical
+  (607 pins over the slew limit at SS) failed ([runs/028](runs/028_tree_buffers_routed.rst)).
+- **Run 030** moves the grid's M6 quarter groups off the third IOTLB column (commit 66287c2), which took
+  the router from 62 violations to 17 and sign-off's lvs to a pass ([runs/030](runs/030_grid_m6_iotlb.rst)).
+- **Run 031** lays out the mended RTL to the global routes, with the first slew repair of the
+  global-route stage bounded at 100 um (commit ce7a07c) and setup repair without an iteration limit
+  (commit 55b72a8). Its global routes read far worse than run 030's (-170.6 ps and TNS -135.5 ns before
+  their repair, against -136.7 ps and -49.5 ns) ([runs/031](runs/031_mended_rtl.rst)).
 
 The flow has, since the release, a threshold swap ECO on the routed database (stage `8_1_vt`,
 `flow/eco_vt.tcl`, run 029). The kit's LVT and SLVT cells share their outline and pins, so the stage
 swaps the cells of the failing setup paths and the drivers of the pins over the slew limit to SLVT
 without placing or routing anything again, keeping every cell with under 10 ps of hold slack at its
 outputs. The global-route stage's first slew repair buffers every net longer than 100 um (commit
-ce7a07c): on run 030's repaired tree it left 14 pins over the slew limit on the global routes against
-462, with setup at SS -47.3 ps against -52.6 ps and hold at FF +6.3 ps against +2.2 ps.
+ce7a07c): in run 032 routing left 53 pins over the slew limit, against 691 in run 030.
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run. The table gives run 025's sign-off and own checks, and beside them those of run
-028, the latest whole sign-off on record, unless a row says otherwise. Both are of the RTL before the
-mends.
+032, the latest whole sign-off on record, unless a row says otherwise. Run 025 is of the RTL before
+the mends, run 032 of the mended RTL.
 
-| target | limit | release 1.0 (run 025) | run | run 028 (after the release) |
+| target | limit | release 1.0 (run 025) | run | run 032 (mended RTL) |
 |---|---|---|---|---|
 | hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | run 025 (sign-off) | 6 |
 | hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 025 (sign-off) | 2.000 |
-| testbench runs passing | every run | sign-off's bench 16 of 16 items (run 025); 16 of 16 in `make -f tb/tb.mk bench` (commit aab1c7f) | run 025, commit aab1c7f | sign-off's bench 16 of 16 items |
-| line and branch coverage | 90% each | 99.66% of lines, 99.06% of branches | run 025 (sign-off) | 99.66% of lines, 99.06% of branches |
+| testbench runs passing | every run | sign-off's bench 16 of 16 items (run 025); 16 of 16 in `make -f tb/tb.mk bench` (commit aab1c7f) | run 025, commit aab1c7f | sign-off's bench 16 of 16 items; 19 of 19 in `make -f tb/tb.mk bench` (commit f5fe458) |
+| line and branch coverage | 90% each | 99.66% of lines, 99.06% of branches | run 025 (sign-off) | 99.67% of lines, 98.96% of branches |
 | mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) in run 025's sign-off; 90.0% (27 of 30), 100% (20 of 20) with the runs `response_match` and `replay_turns` (`signoff run --only mutants` on commit aab1c7f, after the release) | run 025, commit aab1c7f | 90.0% (27 of 30), 100% (20 of 20) |
-| outline | 3:2 at 56%, die at most 43,402 um2 | die 255.15 x 170.10 um (43,401 um2), core 251.91 x 167.94 um, 55.81% at the start | run 025 | as run 025 |
-| cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,766 synthesized, 102,869 placed in the final database | run 025 | 82,766 synthesized, 103,650 placed, 750 over the margin |
-| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -70.3 ps | run 019 (run 020's placement; run 025's place stage does not report it) | not measured |
-| setup slack at SS after the tree and repair (placement parasitics) | 0 | -50.0 ps, TNS -6.5 ns | run 025 | -51.8 ps, TNS -7.0 ns (run 027) |
-| setup and hold at the global routes after their repair | 0 | setup -87.2 ps at SS (TNS -29.9 ns), hold +1.6 ps at SS and -62.1 ps at FF | run 025 | setup -125.9 ps at SS (TNS -69.3 ns), hold +10.1 ps at SS and -15.4 ps at FF |
-| setup slack after routing (sign-off) | 0 | -120.9 ps at SS, 1,606 of 42,228 endpoints, TNS -47.54 ns; met at TT (+89.4 ps) and FF (+154.9 ps) | run 025 | -63.9 ps at SS, 20 endpoints, TNS -0.41 ns, after the threshold swap (-122.0 ps routed); met at TT (+77.5 ps) and FF (+141.9 ps) |
-| hold slack after routing (sign-off) | 0 | -13.2 ps at FF (112 endpoints, bank 1's lookup keys); +9.3 ps at SS and TT | run 025 | met at every corner: +18.9 ps at SS, +9.4 ps at TT, +0.5 ps at FF |
-| SLVT share | at most 25% | 2,989 of 102,869 cells (2.9%) | run 025 | 11,258 of 103,650 cells (10.9%) |
-| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 491.2 ps, 175.2 ps (with the macros 228.6 ps) | run 025 (`make clock-report`, extracted) | 482.7 ps, 158.4 ps (with the macros 212.6 ps) |
-| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 203.1 ps, 54.2 ps | run 025 | 203.8 ps, 55.0 ps |
-| global route overflow | 0 | 0 after 14 extra iterations, and 0 after the repair's incremental routing | run 025 | 0 after 9 extra iterations, and 0 after the repair's incremental routing |
-| router DRC | 0 | 27 after pass 10: 17 over the IOTLB macros of banks 2 and 3, 5 in the pending buffer's header-gate cluster | run 025 | 62 after pass 10: 57 over the IOTLB macros, none in the header-gate cluster |
-| static IR drop (sign-off) | 3% | 2.52% (17.7 mV) on VDD at the east IOTLB column, 1.95% (13.7 mV) on VSS | run 025 | 2.52% (17.7 mV) on VDD, 1.97% (13.8 mV) on VSS |
-| sign-off routing, lvs, drc | clean | routing 26 rule markers, 9 shorts among them; lvs 5 shorts; drc passes in 94 of 468 windows | run 025 | routing 61 rule markers, 19 shorts among them; lvs 6 shorts; drc passes in 94 of 468 windows |
-| sign-off electrical and clocks | clean | slew at 1,156 pins at SS (worst 0.74 ns), 203 at TT, 78 at FF; load at 3 pins (48.3 fF against 46.1); clock slew 246.9 ps at 82 pins at TT; port skew 60.1 ps at SS, 52.5 at TT, 50.8 at FF | run 025 | slew at 607 pins at SS, 130 at TT, 118 at FF; load at 2 pins (50.7 fF); clock slew 161.8 ps at 49 pins at TT; port skew 65.9 ps at SS, 57.6 at TT, 54.3 at FF |
+| outline | 3:2 at 56%, die at most 43,402 um2 | die 255.15 x 170.10 um (43,401 um2), core 251.91 x 167.94 um, 55.81% at the start | run 025 | as run 025, 56.27% at the start |
+| cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,766 synthesized, 102,869 placed in the final database | run 025 | 84,737 synthesized, 105,923 placed, 3,023 over the margin |
+| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -70.3 ps | run 019 (run 020's placement; run 025's place stage does not report it) | -76.3 ps (run 031's place stage) |
+| setup slack at SS after the tree and repair (placement parasitics) | 0 | -50.0 ps, TNS -6.5 ns | run 025 | -47.0 ps, TNS -2.28 ns (run 031) |
+| setup and hold at the global routes after their repair | 0 | setup -87.2 ps at SS (TNS -29.9 ns), hold +1.6 ps at SS and -62.1 ps at FF | run 025 | setup -60.4 ps at SS (TNS -33.7 ns), hold +4.8 ps at SS and +2.1 ps at FF |
+| setup slack after routing (sign-off) | 0 | -120.9 ps at SS, 1,606 of 42,228 endpoints, TNS -47.54 ns; met at TT (+89.4 ps) and FF (+154.9 ps) | run 025 | -2.4 ps at SS, 3 of 42,306 endpoints, TNS -4.9 ps, after the threshold swap (-83.3 ps routed, OpenSTA); met at TT (+111.1 ps) and FF (+172.5 ps) |
+| hold slack after routing (sign-off) | 0 | -13.2 ps at FF (112 endpoints, bank 1's lookup keys); +9.3 ps at SS and TT | run 025 | met at every corner: +7.6 ps at SS, +6.8 ps at TT, +0.4 ps at FF |
+| SLVT share | at most 25% | 2,989 of 102,869 cells (2.9%) | run 025 | 7,861 of 105,923 cells (7.4%) |
+| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 491.2 ps, 175.2 ps (with the macros 228.6 ps) | run 025 (`make clock-report`, extracted) | 509.2 ps, 194.8 ps (with the macros 229.1 ps) |
+| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 203.1 ps, 54.2 ps | run 025 | 205.5 ps, 52.1 ps |
+| global route overflow | 0 | 0 after 14 extra iterations, and 0 after the repair's incremental routing | run 025 | 0 after 11 extra iterations, and 0 after the repair's incremental routing |
+| router DRC | 0 | 27 after pass 10: 17 over the IOTLB macros of banks 2 and 3, 5 in the pending buffer's header-gate cluster | run 025 | 0 after pass 10 |
+| static IR drop (sign-off) | 3% | 2.52% (17.7 mV) on VDD at the east IOTLB column, 1.95% (13.7 mV) on VSS | run 025 | 2.83% (19.8 mV) on VDD at IOTLB bank 1, 2.07% (14.5 mV) on VSS |
+| sign-off routing, lvs, drc | clean | routing 26 rule markers, 9 shorts among them; lvs 5 shorts; drc passes in 94 of 468 windows | run 025 | routing and lvs pass; drc passes in 94 of 468 windows |
+| sign-off electrical and clocks | clean | slew at 1,156 pins at SS (worst 0.74 ns), 203 at TT, 78 at FF; load at 3 pins (48.3 fF against 46.1); clock slew 246.9 ps at 82 pins at TT; port skew 60.1 ps at SS, 52.5 at TT, 50.8 at FF | run 025 | slew at 4 pins at SS, 4 at TT, 5 at FF (worst 0.358 ns, all on one clock trunk net); no load over its limit; clock slew 102.1 ps at 19 pins at TT; port skew 72.9 ps at SS, 58.5 at TT, 51.5 at FF |
 | sign-off structure, design, equiv, rtl, gatesim, crossings, sdc, power, macros, grid, placement, parasitics, corners, ir, drc | pass | every item passes | run 025 | every item passes |
-| power at TT on the workload (sign-off) | | 155.2 mW (macros 133.3 mW) | run 025 | 155.6 mW (macros 133.3 mW) |
-| own checks on the final database and the RTL | pass | on the final database, floorplan targets 13 of 13 (SLVT share, pin edges, routing layers, outline, utilization, placed cells), GDS layers and scan shift 16 of 16 chains pass, and the clock report fails (above); on the RTL, the four-state reset simulation, bench figures and merge check pass | run 025 | on the final database, floorplan targets 12 of 13 (placed cells over the margin), GDS layers and scan shift 16 of 16 chains pass, and the clock report fails; on the RTL, the four-state reset simulation, bench figures and merge check pass |
+| power at TT on the workload (sign-off) | | 155.2 mW (macros 133.3 mW) | run 025 | 156.9 mW (macros 133.3 mW) |
+| own checks on the final database and the RTL | pass | on the final database, floorplan targets 13 of 13 (SLVT share, pin edges, routing layers, outline, utilization, placed cells), GDS layers and scan shift 16 of 16 chains pass, and the clock report fails (above); on the RTL, the four-state reset simulation, bench figures and merge check pass | run 025 | on the final database, floorplan targets 12 of 13 (placed cells over the margin), GDS layers and scan shift pass, and the clock report fails; on the RTL, the four-state reset simulation, bench figures and merge check pass |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
 
@@ -150,8 +154,10 @@ suggests a time limit on a loaded machine, though the check's log does not say s
 - The locked outline: 622 rows, the floorplan check's utilization item passes (55.81%), and the pad feed
   points of [signoff/tsumebite_iommu.sources.toml](signoff/tsumebite_iommu.sources.toml) are the 20 um
   array from (10, 10) um that the specification gives.
-- Static IR drop: with the grid of commits 9bf2783 and 2ad005e, sign-off's ir check passes on run 025
-  (2.52%, 17.7 mV, on VDD and 1.95% on VSS, against 3%).
+- Static IR drop: with the grid of commits 9bf2783, 2ad005e and 66287c2, sign-off's ir check passes on
+  run 032 (2.83%, 19.8 mV, on VDD and 2.07% on VSS, against 3%).
+- Routing, LVS and DRC: on run 032 the router ends with no violation, and sign-off's routing, lvs and
+  drc checks pass (drc on the windows it draws, below).
 - Release 1.0 (commit 2ad005e, run 025): `make signoff` from a clean checkout with an empty build folder
   rebuilt the level to GDS, wrote the views and ran sign-off and the project's own checks.
 - Register names: synthesis maps the unpacked arrays to flops before the coarse passes, and sign-off's
@@ -176,13 +182,27 @@ the table above, each with a testbench case that fails without its mend. The out
 
 ### Open
 
-- The mended RTL has no routed database and no sign-off yet (run 031 above), so the table and every
-  item below that names a run are of the RTL before the mends. Its global routes miss setup by 73.1 ps
-  at SS with TNS -46.0 ns after their repair, against -47.0 ps and TNS -2.28 ns with placement wires,
-  and why they read so much worse than run 030's was not found. After the tree its repair leaves
-  101,967 cells, against 100,309 for the RTL before the mends, and the global-route stage's hold
-  repair and length bound add to that, so the planned size's margin (at most 102,900 placed cells) is
-  at risk.
+Run 032 misses the targets of its column above. Each miss stands in [signoff/pending](signoff/pending)
+with its figure, cause and attempts, sign-off's under its own keys and the project's checks under keys
+without a colon.
+
+- Setup at SS misses by 2.4 ps at 3 endpoints, on input paths from `prq_ready` whose gates are all SLVT
+  already. A fix needs sizing with routing after the threshold swap, and no such ECO was tried on run
+  032's database. Routing an ECO on a routed database in a new session has been as slow as a first
+  routing here: the router's first pass worked through every region of the die, and a trial on run
+  028's database stopped with DRT-1231 on a pin of an untouched net.
+- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps (table), every macro
+  falls outside its 30 to 50 ps lead, clock slew misses at 19 pins at TT, port skew misses 50 ps by up
+  to 22.9 ps, and the slew of one trunk net (the walk table's broadcast clock gate and three IOTLB macro
+  clock buffers) misses the electrical limit at 4 to 5 pins. The tree stage gives every net of the
+  clock network ahead of the registers a double-spacing rule, 894 of them behind the clock gates. A
+  reading of run 031's global routes found most of their overflow in a few routing cells where those
+  nets meet (the pending buffer's gate clusters, the walk cache's macro channels), and the router's
+  detours round them: with the rule kept on the nets ahead of the gates alone, the same database's
+  global routes read -95.7 ps at SS before their repair against -170.6 ps, after 3 extra iterations
+  against 11. The flow does not take that change yet.
+- Size: the mends cost 1,971 synthesized cells, and the final database holds 105,923 placed cells
+  against at most 102,900.
 - Review findings left open (doc/design_review.rst): a stream whose slot replays a long list holds
   its root port at ingress until the list has left (R3-3), and an invalidation's sweep stops
   translation on both ports while it runs (R3-5).
@@ -191,81 +211,14 @@ the table above, each with a testbench case that fails without its mend. The out
   as long as a write in R matches it (`hold_extend` in `rtl/walk_table.sv`, stated in the
   specification's Walk entries), so a port that writes inside the walk's page in every cycle keeps the
   entry out of use; the pipeline model does not cover the extension, and no run measures its effect.
-
-Release 1.0 (run 025) misses these targets, and run 028 the ones of its column. Each miss of run 028
-is in [signoff/pending](signoff/pending) with its figure and the attempts made.
-
-- Run 028 in short: routing (61 markers, 19 shorts), lvs (6 shorts), setup at SS (-63.9 ps at 20
-  endpoints), clock slew and port skew, slew (607 pins at SS) and load (2 pins), the clock report's
-  targets, and the planned size's margin (103,650 placed cells against at most 102,900). Every short
-  and all but five of the router's violations lie over the IOTLB macros of banks 2 and 3 under the
-  grid's M6 quarter groups, and none in the header-gate cluster. Run 030 takes the quarter groups off that
-  column (drop estimate 2.83%), and its router leaves 17 violations, none there and no short, and lvs
-  passes; its other misses are setup at SS (-28.6 ps, 16 endpoints), hold at FF (-5.7 ps, 3 endpoints,
-  no hold repair after routing) and slew (285 pins at SS). Its routing, drc, clocks and other checks were
-  not run, and the clock report still fails (`clk` register skew 136.7 ps at SS).
-- Slew after routing: the global-route stage's repair_design, with or without a margin, judges the long
-  nets that routing takes over the limit as repaired on their global routes and inserts almost no buffer
-  (run 030: 2 buffers for 323 and 294 violations). A length bound (`-max_wire_length 100`) buffered them
-  on run 030's tree in a scratch trial (788 buffers, 14 pins left over the limits on the global routes,
-  setup after repair -85.0 ps against -52.6 ps); it is not in the flow. Some of these nets are scan
-  connections that the chain order takes across the die (a context-cache register's output to IOTLB bank
-  3's scan input, 111 um).
-- Setup's worst path in run 028 ends at the bank 3 way 0 tag macro, whose clock arrives 172 ps before
-  the launching register's (307.2 against 478.9 ps at SS). The tree stage's report gives every tag
-  macro a lead of 106 to 115 ps over its registers, against the 30 to 50 ps it aims at (the same report in run
-  030). The stage moved 8 of 10 late macros one stage up; whether the tag macros were among them was not
-  read. Not yet changed.
-- Routing an ECO on the routed database in a new session is as slow as a first routing: the router's source
-  skips routed nets in its first three passes, but in the trial its first pass still worked through every
-  region of the die, and a scratch
-  trial on run 028's database (175 buffers from repair_design) stopped at 20% of its first pass, after 9
-  minutes on 6 threads, with DRT-1231 on a pin of an untouched net.
-
-- Detailed routing and LVS: the router stopped at its bounded pass 10 with 27 violations, and sign-off
-  reads 9 shorts in routing and 5 in lvs. Seventeen of the router's violations lie on M6 and M4 over the
-  IOTLB macros of banks 2 and 3 (208 to 226, 32 to 66 um), where the grid of commits 9bf2783 and 2ad005e
-  lays an M6 quarter group every 5 um across the macros. Five lie in the pending buffer's cluster of
-  gated header clocks at (92 to 94, 94 to 98) um: the tree builder moves each of the 24 header gates to
-  its registers, and the entries' header registers share one region, so the gates land within a few
-  microns of each other with their buffers (run 023). Padding the gates did not spread them, and
-  spreading them on a grid (run 026, branch `hg`) has not been routed.
-- ECO: OpenROAD's router cannot take up its own routed database in a new session (DRT-1231 on run
-  020's `7_route.odb`), so the routing stage runs the ECO in its own session (`flow/route.tcl` sources
-  `flow/eco.tcl`). There the router gets through (run 021), but it reroutes nearly as much as a first
-  routing, so the stage takes about twice the router's time (6 h 13 min). Why it works through the
-  whole die for 2,309 changed nets was not found. The flow therefore repairs on the global routes
-  (commit fcbef92) and leaves the ECO out by default (`ECO_REPAIR=0`, commit 2ad005e), which leaves the
-  routed database with no repair after routing.
-- Timing: setup at SS misses by 120.9 ps after routing (1,606 endpoints) in run 025, against -87.2 ps
-  on its repaired global routes and -57.0 ps in run 021, whose ECO repaired after routing. The placed
-  slack with ideal clocks is -70.3 ps against the -50 ps aim, and the register skew of 175 ps is larger
-  than the margin. Hold misses only at FF, by 13.2 ps at the lookup keys of IOTLB bank 1, whose clock
-  leaf the tree builder left 48 um away (run 027). The threshold swap ECO added since the release takes setup on
-  the same routed database to -18.8 ps at SS (run 029, OpenSTA on the extracted parasitics, not signed
-  off).
-- Electrical: slew misses at 1,156 pins at SS, mostly the scan and scan-enable inputs of the same bank
-  1 registers and long routed nets that no repair after routing took up, and load at 3 pins by up to
-  2.2 fF. Run 021's ECO took 1,294 slew misses to 80. The threshold swap ECO leaves 646 of run 025's 1,156 (run 029).
-- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps (table), most macros fall
-  outside their 30 to 50 ps lead, sign-off's clock slew reads 246.9 ps at 82 pins (bank 1's displaced
-  leaf), and port skew misses 50 ps by up to 10.1 ps. The lifted gates and the macro buffers load a
-  few trunk nets (77 to 89 ps a stage against 36 to 41 ps elsewhere, run 023), and upsizing those stages
-  gave 150.6 ps of register skew after repair (run 024). The tree builder's own latency balancing
-  brought the registers closer (standard deviation 21.5 ps against 34.9 ps) but nearly doubled the
-  setup TNS before repair, and was not taken. Moving the tree buffers that the tree builder left at
-  macro edges back to their loads (run 027, commit 78cc408, after the release) gives 129.7 ps of
-  register skew after repair on run 025's placement, not yet routed.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
-  in that mode (doc/integration.rst).
-- Mutants: run 025's sign-off caught 26 of 30 and 19 of 20. With the runs `response_match` and
-  `replay_turns` (commit aab1c7f, after the release) sign-off's mutants catch 27 of 30 and 20 of 20. The
-  three survivors left change nothing at the ports, and the specification's verification plan gives the
-  reason for each. That reason rests on reading the RTL and on simulation, not on a proof.
-- DRC: sign-off's deck ran on 94 of the die's 468 windows, so its pass covers a fifth of the die. Two
-  more draws (`--seed 2` and `--seed 3`) passed once and found 2 M6 spacing markers once, at the router's
-  M6 violation over the IOTLB macros.
-- The items listed in [signoff/pending](signoff/pending).
+  in that mode (doc/integration.rst). Run 032 has no hand-off views yet (`make views` was not run on it).
+- Mutants: sign-off's mutants catch 27 of 30 and 20 of 20. The three survivors change nothing at the
+  ports, and the specification's verification plan gives the reason for each. That reason rests on
+  reading the RTL and on simulation, not on a proof.
+- DRC: sign-off's deck runs on 94 of the die's 468 windows, so its pass covers a fifth of the die.
+- Release 1.0's `--release` run failed its rtl check where run 025's own sign-off passed it (above);
+  the cause was not found.
 
 ## Building and testing
 
