@@ -918,9 +918,12 @@ The macro clock pins are disconnected before the tree is built and hung on the r
 afterwards. Each macro clock must arrive 30 to 50 ps ahead of the B registers that drive its inputs.
 Every macro input needs 50 ps of hold, and the early clock takes that from the short B-stage paths
 into the macros, which have time to spare, while stage R gains the same time. Clock gates are balanced
-with the registers they drive. The trunk nets get a non-default rule of double spacing, and the leaf
-nets use the default rule. Double width is not used, because the deck refuses even multiples of the
-minimum width on M4 to M7.
+with the registers they drive. The trunk nets ahead of the clock gates get a non-default rule of
+double spacing, and the nets behind the gates and the leaf nets use the default rule. Double width is
+not used, because the deck refuses even multiples of the minimum width on M4 to M7. The gated
+branches stay on the default rule because their nets meet in the gate clusters of the pending buffer
+and in the walk cache's macro channels, where the wider rule left about 200 tracks of overflow in
+single routing cells and made the router detour the signal nets round them (run 033).
 
 The tree builder moves a buffer that would stand on a macro to the macro's edge, which can be far from
 the buffer's loads. The tree stage moves each buffer that stands more than 10 um outside the box of its
