@@ -345,3 +345,14 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 0 router violations after pass 10; sign-off's routing, lvs and drc pass
      - 105,923 placed cells, 16,944 um2; SIGNOFF FAIL with 25 passed (slack, clocks, electrical failed)
      - `032 <032_mended_rtl_routed.rst>`_
+   * - 033
+     - bc33896 (branch ``ndr``; sign-off at 98dc324)
+     - the tree's double-spacing rule on the nets ahead of the clock gates only, from the tree stage
+       to the final database, whole sign-off (its figures not kept)
+     - -14.4 at the global routes after their repair, -71.2 routed, +2.8 in sign-off after the swap
+     - -0.36 at the global routes, -2.05 routed, met in sign-off
+     - sign-off +1.5 at SS, -5.5 at FF (5 endpoints)
+     - 0 after 3 extra iterations
+     - 16 router violations after pass 10; sign-off's routing and drc fail, lvs passes
+     - 104,729 placed cells, 16,788 um2; SIGNOFF FAIL with 23 passed (routing, drc, slack failed; clocks, electrical open)
+     - `033 <033_trunk_rule.rst>`_

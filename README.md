@@ -66,6 +66,18 @@ The project's own checks on its final database pass except the placed-cell margi
 against at most 102,900) and the clock report (`clk` register skew 194.8 ps at SS against 40)
 ([runs/032](runs/032_mended_rtl_routed.rst)).
 
+**Run 033** is the flow since commit bc33896: the tree stage gives its double-spacing rule to the 185
+clock nets ahead of the clock gates only, in place of 942 nets, 894 of them behind the gates. On run
+031's global routes most of the overflow lay in a few routing cells where those gated nets meet, and
+the router detoured the signal nets round them. From the same placement, the global routes read -14.4
+ps and TNS -0.36 ns at SS after their repair (run 032: -60.4 ps and -33.7 ns) after 3 extra iterations
+(11), the router took 47.5 minutes (1 h 48 min), and sign-off meets setup at SS for the first time
+(+2.8 ps). Its sign-off (`-j 15 --record` at commit 98dc324, its figures not kept) gave **SIGNOFF FAIL**
+with 23 checks passed, and fails more checks than run 032's: the router left 16 violations at its
+bound (routing, and drc at three of them), hold misses at the fault park's scan inputs by up to 5.5 ps
+at FF, and the clock slew misses at 52 pins ([runs/033](runs/033_trunk_rule.rst)). Run 032 therefore
+stays the record, and the table's run 032 column is of the flow before commit bc33896.
+
 **Earlier layouts**, of the RTL before the mends unless said:
 
 - **Run 025** built release 1.0: `make signoff THREADS=13 SIGNOFF_FLAGS="-j 13 --record"` in a clean
@@ -194,13 +206,12 @@ without a colon.
 - Clock tree: insertion delay and skew miss the specification's 350 and 40 ps (table), every macro
   falls outside its 30 to 50 ps lead, clock slew misses at 19 pins at TT, port skew misses 50 ps by up
   to 22.9 ps, and the slew of one trunk net (the walk table's broadcast clock gate and three IOTLB macro
-  clock buffers) misses the electrical limit at 4 to 5 pins. The tree stage gives every net of the
-  clock network ahead of the registers a double-spacing rule, 894 of them behind the clock gates. A
-  reading of run 031's global routes found most of their overflow in a few routing cells where those
-  nets meet (the pending buffer's gate clusters, the walk cache's macro channels), and the router's
-  detours round them: with the rule kept on the nets ahead of the gates alone, the same database's
-  global routes read -95.7 ps at SS before their repair against -170.6 ps, after 3 extra iterations
-  against 11. The flow does not take that change yet.
+  clock buffers) misses the electrical limit at 4 to 5 pins. Since commit bc33896 the tree's
+  double-spacing rule stays off the nets behind the clock gates (run 033), which frees the global
+  routes, but the clock slew then misses at 52 pins against 19.
+- Routing and hold in run 033: the router left 16 violations at its bound of pass 10, and hold misses
+  by up to 5.5 ps at FF at scan inputs, since the global-route stage's hold repair left +2.4 ps
+  against its 10 ps margin and no stage repairs hold after routing. Neither was tried again.
 - Size: the mends cost 1,971 synthesized cells, and the final database holds 105,923 placed cells
   against at most 102,900.
 - Review findings left open (doc/design_review.rst): a stream whose slot replays a long list holds
