@@ -280,8 +280,9 @@ passed every step in 3,413 s at `THREADS=2`, beside run 030's 13-thread routing.
 passed every step in 3,453 s at `THREADS=2`, beside run 030's last stages and partial sign-off. A clean
 clone of commit 55b72a8 (the mended RTL and its flow) passed every step in 1,270 s at `THREADS=3`,
 beside run 031's flow, and a clean clone of commit 5f10034 in 1,467 s at `THREADS=3`, beside four
-trials of the global-route stage; later commits change only the global-route stage, which CI does
-not run, the README and the run records.
+trials of the global-route stage. A clean clone of commit 3abac93 (run 032's record) passed every step
+in 1,088 s at `THREADS=4`, beside run 033's global-route stage, and one of commit 8e56da2 (run 033's
+tree stage, which CI does not run) in 582 s at `THREADS=12`.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
