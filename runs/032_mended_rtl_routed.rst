@@ -181,6 +181,14 @@ at most 102,900), GDS layers, scan shift, the four-state reset simulation, bench
 pass, and the clock report fails (``clk`` insertion 509.2 ps and register skew 194.8 ps at SS, the
 latest registers behind the walk table's broadcast gate; ``hclk`` 205.5 and 52.1 ps).
 
+Hand-off views
+--------------
+
+``make views THREADS=8`` in a checkout of commit 3abac93 on this run's build folder (only the views
+stage ran, since every earlier stamp matched) wrote all 15 views in 15 minutes: GDS, LEF, netlist and
+power netlist, SPEF at SS, TT and FF, the stand-alone SDC of each mode with its readback, and the
+Liberty model of each mode and corner, each in a session of its own.
+
 Left open
 ---------
 

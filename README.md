@@ -223,7 +223,8 @@ without a colon.
   specification's Walk entries), so a port that writes inside the walk's page in every cycle keeps the
   entry out of use; the pipeline model does not cover the extension, and no run measures its effect.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
-  in that mode (doc/integration.rst). Run 032 has no hand-off views yet (`make views` was not run on it).
+  in that mode (doc/integration.rst). `make views` wrote all 15 views of run 032 (commit 3abac93); run
+  033 has none.
 - Mutants: sign-off's mutants catch 27 of 30 and 20 of 20. The three survivors change nothing at the
   ports, and the specification's verification plan gives the reason for each. That reason rests on
   reading the RTL and on simulation, not on a proof.
