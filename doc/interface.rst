@@ -596,6 +596,10 @@ Where requests meet
    * - a miss whose page lies in the region of a walk in flight that has not read past that level
      - waits on that walk; once the walk's entry at that level turns out to be a pointer, or its leaf
        does not cover the page, it walks again, from the walk cache
+   * - misses in other 2 MB regions (or 4 KB pages) of a region in which a walk entry that is neither
+       free nor stale has read past level 3 (or level 2)
+     - each that matches no walk starts a walk of its own at once, so a burst of them reads the tables
+       with up to 12 walks at a time; no two walks read one level 3 or level 2 entry at once
    * - a walk that faults with writes of other pages waiting on it
      - only writes whose address shares the failing entry take the fault; the others walk again
    * - both ports on one IOTLB bank in one cycle

@@ -100,14 +100,22 @@ cycle, so port 1 merges into the entry that port 0 allocates. Two allocations in
 possible. The compare is neither pipelined nor split over cycles, so no page is walked twice.
 
 Because the page is the leaf, the compare covers the widest leaf that the walk can still find. An
-entry taken from the walk cache counts as read.
+entry taken from the walk cache counts as read, and so does an entry that another walk of the same
+region has read: a new page walk starts at VA[47:21] when an entry that is neither free nor stale and
+shares its ASID and VA[47:30] has passed level 3, and at VA[47:12] when such an entry that also shares
+VA[29:21] has passed level 2 (its width in the table below, the leaf's width for a translated walk).
+The other port's miss in the same cycle merges into that new walk under the walk's start width. A
+narrowing that the walker reports for a walk already at that width or narrower changes nothing and is
+not told to the pending buffer or the fault park. A burst of misses in one region therefore waits on
+the first walk only until that walk has probed the walk cache, and the misses that waited on it then
+start their walks together.
 
 .. list-table::
    :header-rows: 1
 
    * - walk progress
      - VA bits compared
-   * - level 3 not yet read
+   * - level 3 not yet read, by this walk or by a walk of its 1 GB region
      - VA[47:30]
    * - level 3 read as a pointer, level 2 not yet read
      - VA[47:21]
@@ -158,7 +166,13 @@ then level 4, each probe one read of the walk cache. It fetches the remaining en
 8-byte read per level (``ARLEN`` 0), at the table address plus the level's index times 8. The indices
 are VA[47:39], VA[38:30], VA[29:21] and VA[20:12] for levels 4 to 1. A context fetch is one two-beat
 burst (``ARLEN`` 1) at ``CTX_BASE + {RID, PV, PASID} * 16``. Each walk entry has at most one read
-outstanding, and beats of different IDs may interleave. A walk or context fetch runs to its end even
+outstanding, and beats of different IDs may interleave. A page walk's read of a level 3 or level 2
+entry is withdrawn one cycle after its grant, before it reaches ``ARVALID``, while another walk of the
+same ASID reads the entry of that level for the same VA[47:30] (level 3) or VA[47:21] (level 2); the
+walk asks again once some read has ended, or at once when none is in flight. No two walks therefore
+read one such entry at once. Walks that start from the levels another walk has read (see Misses and
+the merge check) meet such a read only when the walk cache has lost the entry in the meantime, and
+then read it one after the other. A walk or context fetch runs to its end even
 when every write that waited on it has since been parked or has left the unit, so memory can be read for
 writes that no longer wait on it.
 
@@ -195,7 +209,8 @@ read at levels 4, 3 and 2 when the entry is present and well formed and the walk
 is an invalid one if there is one, and otherwise chosen by a global LFSR.
 
 A fill is a tag read followed by a write on the single-port macros, so fills drain at most one every two
-cycles, while read data can arrive every cycle. Fills wait in a four-entry queue in arrival order, and
+cycles, while read data can arrive every cycle. A probe waits while a fill is queued or between its
+read and its write, so that it sees every fill queued before it. Fills wait in a four-entry queue in arrival order, and
 ``axi_rready`` is held low while the queue is not empty. At most four beats can arrive after that, so
 the queue never overflows. A fill's tag read waits while an earlier fill to the same set is between its
 read and its write, because both would otherwise choose the same way and the first fill would be lost.
@@ -1251,6 +1266,14 @@ or fail line, and a run that cannot check its result fails.
        regions, each answered with success while a miss of the other port in another 2 MB region is
        sent 0 to 23 cycles after the response. Every replay must leave within 1,000 cycles of its
        response.
+   * - ``+test=region_bursts``
+     - with 20- and 50-cycle table reads, 40 misses in 40 2 MB regions of one 1 GB region under a
+       cached level 3 pointer, and with 20-cycle reads 40 misses of 4 KB pages in one 2 MB region
+       under a cached level 2 pointer, each burst against 40 misses in 40 different 1 GB regions with
+       the same levels cached, sent one per port and cycle. Each burst reads every table entry on the
+       way once. The region's burst must leave at most 30 cycles after the other, the time for its
+       first walk to probe the walk cache and for the misses that waited on it to look up again, and
+       keep at most one read fewer outstanding.
    * - ``+test=sweep_merges``
      - with 100-cycle table reads, one stream writing a page every other cycle through an invalidation
        of all, of its page and of its context, with the page or the context changed before each. The
@@ -1266,7 +1289,7 @@ applies the run's fault from ``tests/cases/`` to a copy of the RTL, and passes o
 on the RTL and fails on the copy. ``make -f tb/tb.mk bench-faults`` does this for every such run. The
 sign-off command takes at most twelve runs, so the runs from ``drain_park`` on run under
 ``make -f tb/tb.mk bench`` and not in sign-off. The fault run repeats the cases of ``response_match``,
-``replay_turns`` and ``slot_free``, the miss run those of ``region_walks`` and the inval run those of
+``replay_turns`` and ``slot_free``, the miss run those of ``region_walks`` and ``region_bursts`` and the inval run those of
 ``sweep_merges``, so that sign-off's mutants meet them. The other runs are also repeated on the
 synthesized and final netlists.
 

@@ -175,7 +175,8 @@ module walk_cache
   logic kill_fill;
   assign kill_fill = inv_pending || sweep_mode != SWEEP_IDLE;
 
-  // Schedule the port: pending writes, sweep, fill read, probe
+  // Schedule the port: pending writes, sweep, fill read, probe. A probe waits while a fill is queued
+  // or between its read and its write, so that it sees every fill queued before it.
   logic fill_write_due;
   logic sweep_write_due;
   logic issue_clear;
@@ -196,7 +197,7 @@ module walk_cache
   assign issue_fill_read  = fill_pending && !kill_fill && !fill_write_due && !sweep_write_due
                             && !fill_set_busy;
   assign probe_ready      = init_done && !kill_fill && !fill_write_due && !sweep_write_due
-                            && !fill_pending;
+                            && !fill_pending && drive_op != OP_FILL_READ && macro_op != OP_FILL_READ;
   assign issue_probe      = probe_valid && probe_ready;
 
   // Load the drive registers

@@ -139,6 +139,8 @@ module walk_table
   logic [2:0]       rt_eq [2][2];
   logic [2:0]       rr_eq;
   logic [WALKS-1:0] hold_extend;
+  logic [1:0]       start_width [2];
+  logic             narrow_wider;
 
   // Broadcast register
   logic                        bcast_valid_q;
@@ -255,9 +257,33 @@ module walk_table
     free_two = free_any && (first_free != last_free);
   end
 
+  // Start width of a new page walk: the levels that a walk of the same region has already found to
+  // be pointers. An entry that is not free and not stale has its own levels read down to its width,
+  // so a new walk in its 1 GB region starts at VA[47:21] once the entry has passed level 3, and a new
+  // walk in its 2 MB region at VA[47:12] once it has passed level 2. The compare comes registered
+  // from stage R, so the start width depends on registers only.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      start_width[p] = 2'd0;
+      if (t_kind[p] == WALK_KIND_CONTEXT) begin
+        start_width[p] = 2'd2;
+      end else begin
+        for (int e = 0; e < WALKS; e++) begin
+          if (state_q[e] != ENTRY_FREE && !stale_q[e] && kind_q[e] == WALK_KIND_PAGE && t_eq_q[p][e][0]) begin
+            if (width_q[e] == 2'd2 && t_eq_q[p][e][1])
+              start_width[p] = 2'd2;
+            else if (width_q[e] != 2'd0 && start_width[p] == 2'd0)
+              start_width[p] = 2'd1;
+          end
+        end
+      end
+    end
+  end
+
   // Merge check in stage T
   // The compare results come registered from stage R, already cut to the entry's width and masked
-  // by the entry's state, so the check and the allocation fit in the T cycle.
+  // by the entry's state, so the check and the allocation fit in the T cycle. The other port's miss
+  // merges into port 0's allocation under that allocation's start width.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       wait_sel[p] = lowest_one(wait_match_q[p]);
@@ -269,7 +295,7 @@ module walk_table
     need_alloc[0] = t_request[0] && !take_any[0] && !wait_any[0];
     alloc[0] = need_alloc[0] && free_any;
     cross_merge = alloc[0] && t_kind[1] == t_kind[0]
-                  && (t_kind[1] == WALK_KIND_PAGE ? cross_eq_q[0] : (&cross_eq_q));
+                  && (t_kind[1] == WALK_KIND_PAGE ? width_match(cross_eq_q, start_width[0]) : (&cross_eq_q));
     need_alloc[1] = t_request[1] && !take_any[1] && !wait_any[1] && !cross_merge;
     alloc[1] = need_alloc[1] && (alloc[0] ? free_two : free_any);
     alloc_vec[0] = alloc[0] ? first_free : '0;
@@ -449,17 +475,23 @@ module walk_table
     end
   end
 
-  // Narrow the compare width as the walk reads down, and to the leaf at its end
+  // Start a walk at its start width, narrow the compare width as the walk reads down, and set it to
+  // the leaf at its end. A walker report no narrower than the start width changes nothing.
   always_comb begin
+    narrow_wider = 1'b0;
+    for (int e = 0; e < WALKS; e++)
+      if (narrow_index == WALK_INDEX_WIDTH'(e) && narrow_width > width_q[e])
+        narrow_wider = 1'b1;
     for (int e = 0; e < WALKS; e++) begin
       width_next[e] = width_q[e];
       if (alloc_vec[0][e])
-        width_next[e] = t_kind[0] == WALK_KIND_CONTEXT ? 2'd2 : 2'd0;
+        width_next[e] = start_width[0];
       else if (alloc_vec[1][e])
-        width_next[e] = t_kind[1] == WALK_KIND_CONTEXT ? 2'd2 : 2'd0;
+        width_next[e] = start_width[1];
       else if (done_valid && done_index == WALK_INDEX_WIDTH'(e) && done_status == WALK_TRANSLATED)
         width_next[e] = done_size == SIZE_4K ? 2'd2 : (done_size == SIZE_2M ? 2'd1 : 2'd0);
-      else if (narrow_valid && narrow_index == WALK_INDEX_WIDTH'(e) && state_q[e] == ENTRY_WALKING)
+      else if (narrow_valid && narrow_index == WALK_INDEX_WIDTH'(e) && state_q[e] == ENTRY_WALKING
+               && narrow_width > width_q[e])
         width_next[e] = narrow_width;
     end
   end
@@ -475,7 +507,7 @@ module walk_table
     if (!rst_n)
       narrowed_valid <= 1'b0;
     else
-      narrowed_valid <= narrow_valid;
+      narrowed_valid <= narrow_valid && narrow_wider;
   end
 
   always_ff @(posedge clk) begin

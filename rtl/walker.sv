@@ -97,6 +97,23 @@ module walker
   logic [WALKS-1:0][26:0] entry_va;
   logic [WALKS-1:0][11:0] entry_asid;
   logic [WALKS-1:0][39:0] entry_pointer;
+  logic [WALKS-1:0]       entry_reading;
+  logic [WALKS-1:0]       entry_blocked;
+
+  // A page walk's read of a level 3 or level 2 entry is withdrawn a cycle after its grant while another
+  // walk of the same ASID reads the entry of the same level for the same VA[47:30] (level 3) or
+  // VA[47:21] (level 2). The walk asks for the read again once a read has ended, so that no two walks
+  // read one such entry at once. Walks that start from the levels another walk of their region has
+  // read (see the walk table) meet such a read only when the walk cache has lost the entry.
+  logic        request_valid;
+  logic [4:0]  request_index;
+  logic        request_kind;
+  logic [1:0]  request_level;
+  logic [36:0] request_key;
+  logic [39:0] request_pointer;
+  logic [11:0] request_asid;
+  logic        request_conflict;
+  logic        request_cancel;
 
   // Read kind, key and ASID from the walk table entry
   // The table writes them a cycle ahead of the start and keeps them until the entry is allocated again,
@@ -378,7 +395,7 @@ module walker
     assign check_select[e]  = check_valid && check_index == 5'(e);
     assign cache_select[e]  = cache_valid && cache_index == 5'(e);
     assign probe_request[e] = entry_state[e] == STATE_PROBE;
-    assign fetch_request[e] = entry_state[e] == STATE_FETCH
+    assign fetch_request[e] = entry_state[e] == STATE_FETCH && !entry_blocked[e]
                               && (entry_kind[e] == WALK_KIND_PAGE || holder_busy != 2'b11);
   end
 
@@ -430,20 +447,43 @@ module walker
     (* fsm_encoding = "none" *) logic [1:0] state_q;
     logic       narrow_q;
     logic       narrow_deep_q;
+    logic       reading_q;
+    logic       blocked_q;
+    logic       cancel_here;
+
+    assign cancel_here = request_cancel && request_index == 5'(e);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q  <= STATE_IDLE;
         narrow_q <= 1'b0;
+        reading_q <= 1'b0;
+        blocked_q <= 1'b0;
       end else begin
         if (start_here)
           state_q <= start_kind_here == WALK_KIND_CONTEXT ? STATE_FETCH : STATE_PROBE;
         else if (probe_here || fetch_here)
           state_q <= STATE_WAIT;
+        else if (cancel_here)
+          state_q <= STATE_FETCH;
         else if (cache_here)
           state_q <= lookup_state;
         else if (read_here)
           state_q <= read_state;
+
+        // A page walk's read is in flight from its grant until its check, unless withdrawn
+        if (fetch_here)
+          reading_q <= entry_kind[e] == WALK_KIND_PAGE;
+        else if (cancel_here || read_here)
+          reading_q <= 1'b0;
+
+        // A withdrawn walk asks again once a read has ended, or at once when none is in flight
+        if (start_here)
+          blocked_q <= 1'b0;
+        else if (cancel_here)
+          blocked_q <= 1'b1;
+        else if (check_valid || entry_reading == '0)
+          blocked_q <= 1'b0;
 
         // Drop a narrowing not yet reported once the walk ends
         if (cache_here && lookup_narrow)
@@ -499,6 +539,8 @@ module walker
     end
 
     assign entry_state[e]       = state_q;
+    assign entry_reading[e]     = reading_q;
+    assign entry_blocked[e]     = blocked_q;
     assign entry_level[e]       = level_q;
     assign entry_narrow[e]      = narrow_q;
     assign entry_narrow_deep[e] = narrow_deep_q;
@@ -577,28 +619,25 @@ module walker
   logic [1:0]  fetch_level;
   logic [36:0] fetch_key;
   logic [39:0] fetch_pointer;
+  logic [11:0] fetch_asid;
 
   always_comb begin
     fetch_kind    = 1'b0;
     fetch_level   = 2'd0;
     fetch_key     = 37'd0;
     fetch_pointer = 40'd0;
+    fetch_asid    = 12'd0;
     for (int e = 0; e < WALKS; e++) begin
       if (fetch_grant[e]) begin
         fetch_kind    = fetch_kind | entry_kind[e];
         fetch_level   = fetch_level | entry_level[e];
         fetch_key     = fetch_key | entry_key[e];
         fetch_pointer = fetch_pointer | entry_pointer[e];
+        fetch_asid    = fetch_asid | entry_asid[e];
       end
     end
   end
 
-  logic        request_valid;
-  logic [4:0]  request_index;
-  logic        request_kind;
-  logic [1:0]  request_level;
-  logic [36:0] request_key;
-  logic [39:0] request_pointer;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -614,14 +653,32 @@ module walker
       request_level   <= fetch_level;
       request_key     <= fetch_key;
       request_pointer <= fetch_pointer;
+      request_asid    <= fetch_asid;
     end
   end
+
+  // Withdraw a level 3 or level 2 read that another walk of the same region is making, and give its
+  // credit back
+  logic [WALKS-1:0] entry_conflict;
+
+  for (genvar x = 0; x < WALKS; x++) begin : g_conflict
+    logic [26:0] va;
+    assign va = entry_va[x];
+    assign entry_conflict[x] = entry_reading[x] && request_index != 5'(x) && entry_level[x] == request_level
+                               && entry_asid[x] == request_asid && va[26:9] == request_key[35:18]
+                               && (request_level == 2'd2 || va[8:0] == request_key[17:9]);
+  end
+
+  assign request_conflict = entry_conflict != '0;
+
+  assign request_cancel = request_valid && request_kind == WALK_KIND_PAGE
+                          && (request_level == 2'd2 || request_level == 2'd1) && request_conflict;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       read_credits <= READ_CREDITS;
     else
-      read_credits <= read_credits - 2'(fetch_grant != '0) + 2'(read_credit);
+      read_credits <= read_credits - 2'(fetch_grant != '0) + 2'(read_credit) + 2'(request_cancel);
   end
 
   // Take a free holder for a context fetch, and release it at its last beat
@@ -686,7 +743,7 @@ module walker
   axi_read_master u_axi (
     .clk         (clk),
     .rst_n       (rst_n),
-    .req_valid   (request_valid),
+    .req_valid   (request_valid && !request_cancel),
     .req_id      (request_index),
     .req_addr    (request_address),
     .req_burst   (request_kind),

@@ -29,10 +29,11 @@ TB_RUNS := \
     replay_turns:+test=replay_turns \
     slot_free:+test=slot_free \
     region_walks:+test=region_walks \
+    region_bursts:+test=region_bursts \
     sweep_merges:+test=sweep_merges
 
 # Runs that each have a fault patch in tests/cases/ of the same name
-BENCH_FAULTS := drain_park slots_full response_match replay_turns slot_free region_walks sweep_merges
+BENCH_FAULTS := drain_park slots_full response_match replay_turns slot_free region_walks region_bursts sweep_merges
 
 .PHONY: bench bench-one bench-build bench-fault bench-faults
 

@@ -379,6 +379,7 @@
       fills_of_one_set(a, b);
       region_walks();
       replay_narrows();
+      region_bursts();
       check_counters("miss");
     endtask
 
@@ -982,11 +983,103 @@
       set_traffic(0, 100, 100, 4, 12, 100);
     endtask
 
+    // Maps the pages, sends the first warm-up write alone and then the others, so that their shared
+    // upper levels are read once, and then sends the burst with every table read answered a fixed time
+    // after its address. Returns the most reads outstanding and the cycles of the burst.
+    task automatic warm_and_burst(stream_def a, stream_def b, int latency, bit [35:0] warm [$], bit [35:0] pages [$],
+                                  int reads, string what, output int peak, output int cycles);
+      longint mark;
+      set_traffic(0, 100, 100, 4, 12, 100);
+      foreach (warm[k])
+        void'(map_4k(a.asid, warm[k]));
+      foreach (pages[k])
+        void'(map_4k(a.asid, pages[k]));
+      foreach (warm[k]) begin
+        void'(send_stream(k % 2 ? b : a, va_of(warm[k])));
+        if (k == 0)
+          drain(3000, {what, " warm-up"});
+      end
+      drain(5000, {what, " warm-up"});
+      set_traffic(0, 100, 100, latency, latency, 100);
+      mark = model.reads_total;
+      burst_peak(a, b, pages, 40000, $sformatf("%s, %0d-cycle reads", what, latency), peak, cycles);
+      expect_reads(mark, reads * pages.size(), what);
+      expect_paths_once(a, pages, what);
+      set_traffic(0, 100, 100, 4, 12, 100);
+    endtask
+
+    // A burst of misses inside one region against a burst of as many misses in different 1 GB regions
+    // with the same levels cached. The region's walks must go out together, as the other burst's do,
+    // once the first walk has probed the walk cache and the misses that waited on it have looked up
+    // again: done at most 30 cycles later, and at most one read fewer outstanding, since that wait can
+    // let the first walk's read end before the twelfth walk's read starts.
+    task automatic burst_against_spread(stream_def a, stream_def b, int latency, bit [35:0] warm_same [$],
+                                        bit [35:0] same [$], bit [35:0] warm_spread [$], bit [35:0] spread [$],
+                                        int reads, string what);
+      int peak [2];
+      int cycles [2];
+      warm_and_burst(a, b, latency, warm_spread, spread, reads, {what, ", different 1 GB regions"}, peak[1], cycles[1]);
+      warm_and_burst(a, b, latency, warm_same, same, reads, {what, ", one region"}, peak[0], cycles[0]);
+      if (peak[0] < peak[1] - 1)
+        fail($sformatf("%s with %0d-cycle reads: the region's misses kept at most %0d reads outstanding, those of different 1 GB regions %0d, expected at most one fewer",
+                       what, latency, peak[0], peak[1]));
+      if (cycles[0] > cycles[1] + 30)
+        fail($sformatf("%s with %0d-cycle reads: the region's misses took %0d cycles, those of different 1 GB regions %0d, expected at most 30 more",
+                       what, latency, cycles[0], cycles[1]));
+    endtask
+
+    // Bursts of 40 misses with 20- and 50-cycle reads: in 40 2 MB regions of one 1 GB region under a
+    // cached level 3 pointer (two reads a walk), and in one 2 MB region under a cached level 2 pointer
+    // (one read a walk), each against 40 different 1 GB regions with the same levels cached.
+    task automatic region_bursts();
+      stream_def a;
+      stream_def b;
+      bit [35:0] warm_same [$];
+      bit [35:0] same [$];
+      bit [35:0] warm_spread [$];
+      bit [35:0] spread [$];
+      int latency;
+      a = new_stream(0, 16'h0C30, 1'b0, 20'h0, 12'h0C3, 16'h0C30);
+      b = new_stream(1, 16'h0C31, 1'b0, 20'h0, 12'h0C3, 16'h0C31);
+      for (int round = 0; round < 3; round++) begin
+        latency = round == 1 ? 50 : 20;
+        warm_same.delete();
+        same.delete();
+        warm_spread.delete();
+        spread.delete();
+        if (round < 2) begin
+          warm_same.push_back({9'(9'h0C7 + 2 * round), 9'h045, 9'h1FF, 9'h000});
+          for (int k = 0; k < 40; k++) begin
+            same.push_back({9'(9'h0C7 + 2 * round), 9'h045, 9'(k), 9'(9'h00A + k)});
+            warm_spread.push_back({9'(9'h0C8 + 2 * round), 9'(9'h040 + k), 9'h1FF, 9'h000});
+            spread.push_back({9'(9'h0C8 + 2 * round), 9'(9'h040 + k), 9'(k), 9'(9'h00A + k)});
+          end
+          burst_against_spread(a, b, latency, warm_same, same, warm_spread, spread, 2,
+                               "40 misses in 2 MB regions under a cached level 3 pointer");
+        end else begin
+          warm_same.push_back({9'h0CB, 9'h045, 9'h010, 9'h1FF});
+          for (int k = 0; k < 40; k++) begin
+            same.push_back({9'h0CB, 9'h045, 9'h010, 9'(9'h001 + k * 3)});
+            warm_spread.push_back({9'h0CC, 9'(9'h040 + k), 9'(9'h010 + k), 9'h1FF});
+            spread.push_back({9'h0CC, 9'(9'h040 + k), 9'(9'h010 + k), 9'(9'h00A + k)});
+          end
+          burst_against_spread(a, b, latency, warm_same, same, warm_spread, spread, 1,
+                               "40 misses of 4 KB pages under a cached level 2 pointer");
+        end
+      end
+    endtask
+
     task automatic test_region_walks();
       start(CTX_BASE_MAIN);
       region_walks();
       replay_narrows();
       check_counters("region_walks");
+    endtask
+
+    task automatic test_region_bursts();
+      start(CTX_BASE_MAIN);
+      region_bursts();
+      check_counters("region_bursts");
     endtask
 
     // Random mix of streams and pages
@@ -4116,6 +4209,7 @@
         "replay_turns": test_replay_turns();
         "slot_free": test_slot_free();
         "region_walks": test_region_walks();
+        "region_bursts": test_region_bursts();
         "sweep_merges": test_sweep_merges();
         default: fail($sformatf("unknown test %s", test_name));
       endcase

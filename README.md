@@ -23,13 +23,14 @@ the protocol models [doc/protocol_models.rst](doc/protocol_models.rst) and the i
 The design is **not signed off**.
 
 **RTL.** Release 1.0 (commit 2ad005e) holds the RTL frozen at commit 06f26b0. The RTL since then
-mends three faults that broke the requirements for legal input, each with a testbench case that fails on
+mends four faults that broke the requirements for legal input, each with a testbench case that fails on
 the earlier RTL and a fault patch in `tests/cases/` that takes the mend out again:
 
 | fault | mend | case |
 |---|---|---|
 | a parked stream that keeps writing never freed its slot, so its writes were throttled or left faulted for as long as it wrote | a replaying slot takes no new write, and stage I holds the stream's next write until the slot frees | `slot_free` |
 | a new walk compared VA[47:30] until its walk cache probe returned, and the writes it no longer covered waited for its end | a waiting write or replay looks up again as soon as its walk narrows past its page | `region_walks`, with the replay case in the miss run |
+| after that mend, the writes left out by a narrowing all merged into the first of them to walk, which again compared VA[47:30] until its own probe returned, so a burst of misses in one 1 GB region started about one walk per probe time | a new page walk starts at the width that a walk of its region in the table has already read past; a level 3 or level 2 read that another walk of the same region is making waits for it, and a walk cache probe waits for the fills queued before it | `region_bursts`, also in the miss run |
 | during an invalidation's sweep every miss started a walk or context fetch of its own | a context fetch that starts after the start fills and takes merges, and a page walk that starts during the sweep takes merges until it ends and fills nothing | `sweep_merges` |
 
 The mends were reviewed from the requirements and the specification alone, and the review's findings
