@@ -593,13 +593,13 @@ Where requests meet
    * - two misses on one page, in flight together (same or different ports, same or later cycle)
      - one walk; both take its result (a walk in flight when an invalidation starts accepts no new write
        from then on, so a second walk can start)
-   * - a miss whose page lies in the region of a walk in flight that has not read past that level
-     - waits on that walk; once the walk's entry at that level turns out to be a pointer, or its leaf
-       does not cover the page, it walks again, from the walk cache
-   * - misses in other 2 MB regions (or 4 KB pages) of a region in which a walk entry that is neither
-       free nor stale has read past level 3 (or level 2)
-     - each that matches no walk starts a walk of its own at once, so a burst of them reads the tables
-       with up to 12 walks at a time; no two walks read one level 3 or level 2 entry at once
+   * - misses whose pages lie in one region while a walk of that region is in flight
+     - each takes the translation or fault that its own walk would give. Which of them wait on the
+       walk and which walk on their own follows the walk table's compare widths (specification,
+       Misses and the merge check), which the ports do not show. Seen at AXI: at most 12 reads are
+       outstanding, and no two outstanding reads of one ASID are of one level 3 entry (same VA[47:30])
+       or one level 2 entry (same VA[47:21]); the number of reads and their order are otherwise free,
+       and a level 4 entry may be read by several walks at once
    * - a walk that faults with writes of other pages waiting on it
      - only writes whose address shares the failing entry take the fault; the others walk again
    * - both ports on one IOTLB bank in one cycle

@@ -100,22 +100,26 @@ cycle, so port 1 merges into the entry that port 0 allocates. Two allocations in
 possible. The compare is neither pipelined nor split over cycles, so no page is walked twice.
 
 Because the page is the leaf, the compare covers the widest leaf that the walk can still find. An
-entry taken from the walk cache counts as read, and so does an entry that another walk of the same
-region has read: a new page walk starts at VA[47:21] when an entry that is neither free nor stale and
-shares its ASID and VA[47:30] has passed level 3, and at VA[47:12] when such an entry that also shares
-VA[29:21] has passed level 2 (its width in the table below, the leaf's width for a translated walk).
-The other port's miss in the same cycle merges into that new walk under the walk's start width. A
-narrowing that the walker reports for a walk already at that width or narrower changes nothing and is
-not told to the pending buffer or the fault park. A burst of misses in one region therefore waits on
-the first walk only until that walk has probed the walk cache, and the misses that waited on it then
-start their walks together.
+entry taken from the walk cache counts as read, and so does a pointer that another page walk of the
+same region has read. A new page walk starts at the width of the table below that such a walk has
+reached: a page walk entry in T's cycle neither free nor stale, with the same ASID and VA[47:30], whose
+compare is VA[47:21] or VA[47:12] gives VA[47:21], and one that also shares VA[29:21] and compares
+VA[47:12] gives VA[47:12]. A translated walk's compare is its leaf's, and a walk that faulted keeps
+the compare it had reached. In the cycle in which an invalidation starts, every new page walk starts at
+VA[47:30]. The other port's miss in the same cycle merges into that new walk under the walk's start
+width. A narrowing that the walker reports for a walk already at that width or narrower changes
+nothing and is not told to the pending buffer or the fault park. A burst of misses in one region
+therefore waits on the first walk only until that walk has probed the walk cache, and the misses that
+waited on it then start their walks together. Since the start width rests on the tables and not on the
+walk cache, a walk that starts at VA[47:21] may still find level 3 missing in the walk cache; its read
+of level 3 then meets the rule for shared entries in Walks.
 
 .. list-table::
    :header-rows: 1
 
    * - walk progress
      - VA bits compared
-   * - level 3 not yet read, by this walk or by a walk of its 1 GB region
+   * - level 3 not yet read, and no start from another walk (above)
      - VA[47:30]
    * - level 3 read as a pointer, level 2 not yet read
      - VA[47:21]
@@ -166,13 +170,19 @@ then level 4, each probe one read of the walk cache. It fetches the remaining en
 8-byte read per level (``ARLEN`` 0), at the table address plus the level's index times 8. The indices
 are VA[47:39], VA[38:30], VA[29:21] and VA[20:12] for levels 4 to 1. A context fetch is one two-beat
 burst (``ARLEN`` 1) at ``CTX_BASE + {RID, PV, PASID} * 16``. Each walk entry has at most one read
-outstanding, and beats of different IDs may interleave. A page walk's read of a level 3 or level 2
-entry is withdrawn one cycle after its grant, before it reaches ``ARVALID``, while another walk of the
-same ASID reads the entry of that level for the same VA[47:30] (level 3) or VA[47:21] (level 2); the
-walk asks again once some read has ended, or at once when none is in flight. No two walks therefore
-read one such entry at once. Walks that start from the levels another walk has read (see Misses and
-the merge check) meet such a read only when the walk cache has lost the entry in the meantime, and
-then read it one after the other. A walk or context fetch runs to its end even
+outstanding, and beats of different IDs may interleave.
+
+Shared entries. A page walk's read of a level 3 or level 2 entry is withdrawn one cycle after its
+grant, before it reaches ``ARVALID``, while another page walk of the same ASID has a read of that level
+for the same VA[47:30] (level 3) or VA[47:21] (level 2) in flight. A read is in flight from the cycle
+after its grant until its data is checked. Of two such reads granted in consecutive cycles the first
+goes on. The withdrawn walk goes on in the cycle after some read's data is checked, at once if that
+happens in the withdrawal cycle or when no read is in flight. A walk that has read nothing from memory
+yet then probes the walk cache once more at the level it was to read, and the probe waits for the
+other walk's fill; a hit takes it on below that level, and a miss (the other read found no pointer, or
+its walk was stale) sends it to the read. A walk that has read a pointer from memory follows that
+pointer and asks for the read again. No two page walks of one ASID therefore read one level 3 or level 2
+entry of one region at once. Level 4 entries and reads of different ASIDs are not so checked. A walk or context fetch runs to its end even
 when every write that waited on it has since been parked or has left the unit, so memory can be read for
 writes that no longer wait on it.
 
@@ -210,7 +220,8 @@ is an invalid one if there is one, and otherwise chosen by a global LFSR.
 
 A fill is a tag read followed by a write on the single-port macros, so fills drain at most one every two
 cycles, while read data can arrive every cycle. A probe waits while a fill is queued or between its
-read and its write, so that it sees every fill queued before it. Fills wait in a four-entry queue in arrival order, and
+read and its write, so that it sees every fill queued before it. A fill whose tag its read finds
+valid in either way writes nothing, so no set holds one tag twice. Fills wait in a four-entry queue in arrival order, and
 ``axi_rready`` is held low while the queue is not empty. At most four beats can arrive after that, so
 the queue never overflows. A fill's tag read waits while an earlier fill to the same set is between its
 read and its write, because both would otherwise choose the same way and the first fill would be lost.

@@ -259,15 +259,16 @@ module walk_table
 
   // Start width of a new page walk: the levels that a walk of the same region has already found to
   // be pointers. An entry that is not free and not stale has its own levels read down to its width,
-  // so a new walk in its 1 GB region starts at VA[47:21] once the entry has passed level 3, and a new
-  // walk in its 2 MB region at VA[47:12] once it has passed level 2. The compare comes registered
-  // from stage R, so the start width depends on registers only.
+  // so a new walk in its 1 GB region starts at VA[47:21] once the entry compares VA[47:21] or
+  // VA[47:12], and a new walk in its 2 MB region at VA[47:12] once the entry compares VA[47:12]. The
+  // compare comes registered from stage R, so the start width depends on registers only. In the cycle
+  // that an invalidation starts, the entries are about to turn stale, and a new walk starts wide.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       start_width[p] = 2'd0;
       if (t_kind[p] == WALK_KIND_CONTEXT) begin
         start_width[p] = 2'd2;
-      end else begin
+      end else if (!inv_start) begin
         for (int e = 0; e < WALKS; e++) begin
           if (state_q[e] != ENTRY_FREE && !stale_q[e] && kind_q[e] == WALK_KIND_PAGE && t_eq_q[p][e][0]) begin
             if (width_q[e] == 2'd2 && t_eq_q[p][e][1])

@@ -102,9 +102,10 @@ module walker
 
   // A page walk's read of a level 3 or level 2 entry is withdrawn a cycle after its grant while another
   // walk of the same ASID reads the entry of the same level for the same VA[47:30] (level 3) or
-  // VA[47:21] (level 2). The walk asks for the read again once a read has ended, so that no two walks
-  // read one such entry at once. Walks that start from the levels another walk of their region has
-  // read (see the walk table) meet such a read only when the walk cache has lost the entry.
+  // VA[47:21] (level 2), a read counting from the cycle after its grant to the check of its data. The
+  // walk goes on once a read has ended: it probes the walk cache again at that level, where the fill of
+  // the other read is by then, or, if it has read a pointer from memory already, asks for the read
+  // again. No two walks therefore read one such entry at once.
   logic        request_valid;
   logic [4:0]  request_index;
   logic        request_kind;
@@ -394,7 +395,7 @@ module walker
   for (genvar e = 0; e < WALKS; e++) begin : g_request
     assign check_select[e]  = check_valid && check_index == 5'(e);
     assign cache_select[e]  = cache_valid && cache_index == 5'(e);
-    assign probe_request[e] = entry_state[e] == STATE_PROBE;
+    assign probe_request[e] = entry_state[e] == STATE_PROBE && !entry_blocked[e];
     assign fetch_request[e] = entry_state[e] == STATE_FETCH && !entry_blocked[e]
                               && (entry_kind[e] == WALK_KIND_PAGE || holder_busy != 2'b11);
   end
@@ -449,9 +450,16 @@ module walker
     logic       narrow_deep_q;
     logic       reading_q;
     logic       blocked_q;
+    logic       has_read_q;
+    logic       reprobe_q;
+    logic       reprobe_miss;
     logic       cancel_here;
 
     assign cancel_here = request_cancel && request_index == 5'(e);
+
+    // A withdrawn walk that has read nothing probes the walk cache once more at the level it was to
+    // read. A miss sends it back to that read with its pointer as it was, and a hit goes on below.
+    assign reprobe_miss = reprobe_q && !cache_hit;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -459,15 +467,17 @@ module walker
         narrow_q <= 1'b0;
         reading_q <= 1'b0;
         blocked_q <= 1'b0;
+        has_read_q <= 1'b0;
+        reprobe_q <= 1'b0;
       end else begin
         if (start_here)
           state_q <= start_kind_here == WALK_KIND_CONTEXT ? STATE_FETCH : STATE_PROBE;
         else if (probe_here || fetch_here)
           state_q <= STATE_WAIT;
         else if (cancel_here)
-          state_q <= STATE_FETCH;
+          state_q <= has_read_q ? STATE_FETCH : STATE_PROBE;
         else if (cache_here)
-          state_q <= lookup_state;
+          state_q <= reprobe_miss ? STATE_FETCH : lookup_state;
         else if (read_here)
           state_q <= read_state;
 
@@ -477,13 +487,28 @@ module walker
         else if (cancel_here || read_here)
           reading_q <= 1'b0;
 
-        // A withdrawn walk asks again once a read has ended, or at once when none is in flight
+        // A withdrawn walk goes on in the cycle after a read ends, or at once when that happens in the
+        // cycle of the withdrawal or no read is in flight
         if (start_here)
           blocked_q <= 1'b0;
-        else if (cancel_here)
+        else if (cancel_here && !check_valid)
           blocked_q <= 1'b1;
         else if (check_valid || entry_reading == '0)
           blocked_q <= 1'b0;
+
+        // A walk that has read a pointer from memory follows it; one that has read nothing probes again.
+        // A leaf hit that meets a read end probes the same level again and stays a single probe.
+        if (start_here)
+          has_read_q <= 1'b0;
+        else if (read_here)
+          has_read_q <= 1'b1;
+
+        if (start_here)
+          reprobe_q <= 1'b0;
+        else if (cancel_here)
+          reprobe_q <= !has_read_q;
+        else if (cache_here && !(cache_hit && cache_leaf && read_finish))
+          reprobe_q <= 1'b0;
 
         // Drop a narrowing not yet reported once the walk ends
         if (cache_here && lookup_narrow)
@@ -509,7 +534,7 @@ module walker
     always_ff @(posedge clk) begin
       if (start_here)
         level_q <= start_kind_here == WALK_KIND_CONTEXT ? 2'd0 : 2'd1;
-      else if (cache_here)
+      else if (cache_here && !reprobe_miss)
         level_q <= lookup_level;
       else if (read_here)
         level_q <= read_level;
