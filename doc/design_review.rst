@@ -251,3 +251,78 @@ broadcast in one cycle, two misses of one page on both ports after a narrowing, 
 level 2 pointer that bounce off new walks and converge, the level 2 pointer row of the merge table, a
 walk allocated in the start cycle, walk cache fills queued before the start, and the refusal case of
 ``slot_free`` (248 replays in about 1,500 cycles against 2,000).
+
+Review of the walk start width
+------------------------------
+
+The mend that lets a new page walk start at the width that another walk of its region has reached,
+withdraws a read of a level 3 or level 2 entry that another walk is making, and holds walk cache probes
+behind queued fills, was reviewed the same way, from the requirements and the specification alone, at
+the commit that first held it. The fix column says what was changed, or why nothing was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R4-1
+     - A walk that hit its level 2 pointer in the walk cache never read level 3, yet misses in other
+       2 MB regions of its 1 GB region start at VA[47:21] from it. With level 3 not cached, eleven
+       such walks read the one level 3 entry one after another, 300 cycles each, and the full walk
+       table stalls both ports for about 3,000 cycles.
+     - serious
+     - A withdrawn walk that has read nothing from memory probes the walk cache again at the level it
+       was to read, behind the other walk's fill, and reads only on a miss.
+     - ``+test=order``, ``+test=miss`` and ``+test=backpressure`` withdraw reads and probe again (58,
+       13 and 63 withdrawals in their first seeds); no directed case evicts one level 3 entry
+   * - R4-2
+     - Two walks that read one entry one after the other fill one tag into both ways of a set, and the
+       specification does not say what a probe with two hits returns.
+     - moderate
+     - No change to the design: a fill whose tag read finds the tag valid writes nothing. The
+       specification now says so.
+     - ``+test=order`` (reference model, reads once per entry in flight)
+   * - R4-3
+     - "Has passed level 3" could mean the depth read; a walk that faulted on a 2 MB leaf would then
+       start later walks at VA[47:12] and the leaf would be walked again. The table row left out
+       "neither free nor stale".
+     - minor
+     - The specification defines the start width by the source entry's compare width, which a fault
+       does not narrow, and the table row refers to it.
+     - ``+test=region_bursts``
+   * - R4-4
+     - When a read counts as in flight and when a withdrawn walk goes on were undefined; one reading
+       gives two walks that withdraw each other for ever, another waits a whole read for nothing.
+     - minor
+     - A read is in flight from the cycle after its grant until its data is checked, so of two reads
+       granted in consecutive cycles the first goes on; a walk withdrawn in the cycle of a read's check
+       goes on at once. The specification now says so.
+     - ``+test=order``, ``+test=backpressure``
+   * - R4-5
+     - The interface's row "waits on that walk" contradicted the new row, which rested on state that the
+       ports do not show.
+     - minor
+     - One interface row states the outcome per write, the bound of 12 outstanding reads, and that no
+       two outstanding reads of one ASID are of one level 3 or level 2 entry.
+     - reference model
+   * - R4-6
+     - A miss in T in the cycle in which an invalidation starts could start from an entry that turns
+       stale in that cycle, and its walk during the sweep could compare narrower than a new 1 GB leaf.
+     - minor
+     - In the cycle in which an invalidation starts, every new page walk starts at VA[47:30].
+     - none (reasoned from the RTL)
+
+
+The review also worked through the following and found them sound: two misses of one page on both
+ports in one cycle with a source entry, both ports allocating in two 2 MB regions of one 1 GB region, a
+second miss on the page of a walk that started from another, faults at levels 3, 2 and 1 of a source
+entry, a bus error on an inherited walk's first read, 2 MB and 1 GB leaves found by the source, a
+translated source in DONE, FILL and HOLD, an invalidation starting between a walk's start and its
+probe, sweep walks, pre-response sources, the suppressed narrowing, deadlock of withdrawn reads, probe
+starvation behind fills, the AXI handshake of a withdrawn read, and context fetches. The protocol models
+leave out a second walk entry and the walk cache, so the new rules are checked by the reference model
+and the bench only.
