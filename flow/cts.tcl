@@ -97,15 +97,20 @@ foreach pin [get_pins -of_objects $macros -filter "name == clk"] {
 }
 puts "cts: [dict size $macro_clocks] macro clock pins taken off the clock net"
 
-# Build the trees of clk and hclk with LVT buffers, with the clock gates as ordinary sinks. With insertion
+# Build the trees of clk and hclk with SLVT buffers, with the clock gates as ordinary sinks. With insertion
 # delay on, the tree builder gives the gates a shallow tree of their own and delays the registers to the
-# slowest gated subtree, which checked the gate enables about 240 ps ahead of the register mean.
+# slowest gated subtree, which checked the gate enables about 240 ps ahead of the register mean. The
+# tree's buffers are SLVT because insertion delay and skew scale with the buffer delay: with LVT buffers
+# run 033's routed tree reached 540 ps at the latest register at SS and spread the registers over
+# 200 ps. They are about 2% of the cells, against the SLVT share of at most 25%.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
+unset_dont_use [get_lib_cells $tree_buffers]
 repair_clock_inverters
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list $tree_buffers \
+    -root_buf BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable \
     -repair_clock_nets \
     -apply_ndr none \
@@ -158,7 +163,7 @@ foreach port {clk hclk} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($micron)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($micron)}]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
         -buffer_name ${port}_pin_buffer -net_name ${port}_pin
 }
 set_propagated_clock [all_clocks]
@@ -242,7 +247,7 @@ puts "cts: [dict size $lifts] clock gates lifted above their leaves"
 # them by about 40 ps. A macro clock pin is a heavy load (25 fF), which would slow a tree net and every
 # register below it if hung on the net directly. A fixed climb of two stages left the data macros 10 ps
 # behind their registers, because their leaves sit behind the tree's delay buffers.
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 sta::find_timing
 set hookups {}
 set index 0
@@ -372,11 +377,11 @@ foreach net [clock_nets $clock_roots 1] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx12_ASAP7_75t_SL"} continue
     set input_time [clock_arrival [sta::find_pin [$inst getName]/A] slow]
     set output_time [clock_arrival [sta::find_pin [$inst getName]/Y] slow]
     if {$input_time ne "" && $output_time ne "" && $output_time - $input_time > 45.0} {
-        replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_L
+        replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_SL
         incr upsized
     }
 }
