@@ -277,8 +277,8 @@ the commit that first held it. The fix column says what was changed, or why noth
      - serious
      - A withdrawn walk that has read nothing from memory probes the walk cache again at the level it
        was to read, behind the other walk's fill, and reads only on a miss.
-     - ``+test=order``, ``+test=miss`` and ``+test=backpressure`` withdraw reads and probe again (58,
-       13 and 63 withdrawals in their first seeds); no directed case evicts one level 3 entry
+     - ``+test=region_bursts`` (the reviewer's case: 999 cycles and one level 3 read; 4,030 cycles
+       and 11 reads with the second probe taken out of a copy of the RTL)
    * - R4-2
      - Two walks that read one entry one after the other fill one tag into both ways of a set, and the
        specification does not say what a probe with two hits returns.

@@ -1284,7 +1284,10 @@ or fail line, and a run that cannot check its result fails.
        the same levels cached, sent one per port and cycle. Each burst reads every table entry on the
        way once. The region's burst must leave at most 30 cycles after the other, the time for its
        first walk to probe the walk cache and for the misses that waited on it to look up again, and
-       keep at most one read fewer outstanding.
+       keep at most one read fewer outstanding. Then, with 300-cycle reads, a walk that finds its level
+       2 pointer in the walk cache and, 10 cycles later, 11 misses in other 2 MB regions of its 1 GB
+       region, whose level 3 entry level 3 fills of six other regions have evicted: the level 3 entry
+       must be read once, 24 reads in all, within 1,200 cycles.
    * - ``+test=sweep_merges``
      - with 100-cycle table reads, one stream writing a page every other cycle through an invalidation
        of all, of its page and of its context, with the page or the context changed before each. The

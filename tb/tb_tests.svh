@@ -1067,6 +1067,7 @@
                                "40 misses of 4 KB pages under a cached level 2 pointer");
         end
       end
+      evicted_level3(a, b);
     endtask
 
     task automatic test_region_walks();
@@ -1074,6 +1075,67 @@
       region_walks();
       replay_narrows();
       check_counters("region_walks");
+    endtask
+
+    // A walk of region G that finds its level 2 pointer in the walk cache has never read level 3, yet
+    // misses in other 2 MB regions of G then start below level 3. With G's level 3 entry evicted from
+    // the walk cache (by level 3 fills of six other 1 GB regions into its set), those walks all need
+    // that entry: one reads it, and the others must take it from the walk cache once that read ends,
+    // not read it one after another. With 300-cycle reads the burst must end within its three reads
+    // (levels 3, 2 and 1) plus 300 cycles, and read G's level 3 entry once.
+    task automatic evicted_level3(stream_def a, stream_def b);
+      bit [35:0] warm [$];
+      bit [35:0] pages [$];
+      bit [35:0] first;
+      bit [51:0] level3;
+      longint mark;
+      longint level3_mark;
+      int waited;
+      int peak;
+      set_traffic(0, 100, 100, 4, 12, 100);
+      warm.push_back({9'h0CD, 9'h045, 9'h1F0, 9'h000});
+      for (int k = 0; k < 6; k++)
+        warm.push_back({9'(9'h0D0 + k), 9'h045, 9'(9'h1A0 + k), 9'h000});
+      foreach (warm[k]) begin
+        void'(map_4k(a.asid, warm[k]));
+        void'(send_stream(a, va_of(warm[k])));
+        drain(3000, "evicted level 3 warm-up");
+      end
+      first = {9'h0CD, 9'h045, 9'h1F0, 9'h00A};
+      void'(map_4k(a.asid, first));
+      for (int k = 1; k <= 11; k++) begin
+        pages.push_back({9'h0CD, 9'h045, 9'(k), 9'(9'h00B + k)});
+        void'(map_4k(a.asid, pages[k - 1]));
+      end
+      level3 = word(a, first, 3);
+      level3_mark = model.reads_of(level3);
+      set_traffic(0, 100, 100, 300, 300, 100);
+      mark = model.reads_total;
+      void'(send_stream(a, va_of(first)));
+      wait_clk(10);
+      foreach (pages[k])
+        void'(send_stream(k % 2 ? b : a, va_of(pages[k])));
+      waited = 10;
+      peak = 0;
+      while (!idle() && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+        if (axi_outstanding > peak)
+          peak = axi_outstanding;
+      end
+      drain(1000, "evicted level 3");
+      note($sformatf("region: 11 misses beside a walk that hit its level 2 pointer, level 3 evicted: %0d cycles, at most %0d reads outstanding, level 3 entry read %0d times",
+                     waited, peak, model.reads_of(level3) - level3_mark));
+      if (model.reads_of(level3) - level3_mark == 0)
+        fail("the warm-up left level 3 of the region in the walk cache, so the case does not test its eviction");
+      if (model.reads_of(level3) - level3_mark > 1)
+        fail($sformatf("the level 3 entry of the region was read %0d times by the burst, expected once",
+                       model.reads_of(level3) - level3_mark));
+      if (waited > 3 * 300 + 300)
+        fail($sformatf("11 misses beside a walk that hit its level 2 pointer took %0d cycles with level 3 evicted, expected at most %0d for three reads",
+                       waited, 3 * 300 + 300));
+      expect_reads(mark, 1 + 1 + 11 * 2, "11 misses beside a walk that hit its level 2 pointer, level 3 evicted");
+      set_traffic(0, 100, 100, 4, 12, 100);
     endtask
 
     task automatic test_region_bursts();
