@@ -940,6 +940,11 @@ against each other.
      - at most 60 ps
      - at most 60 ps
 
+The trees are built from SLVT buffers, since insertion delay and skew scale with the buffer delay: on
+one placement the tree stage gave 469.0 ps of ``clk`` insertion and 133.2 ps of register skew at SS with
+LVT buffers and 407.6 and 125.0 ps with SLVT buffers, and run 034's routed tree 394.3 and 126.2 ps. The
+tree's buffers are about 2% of the cells, within the SLVT share of at most 25%.
+
 The macro clock pins are disconnected before the tree is built and hung on the register tree
 afterwards. Each macro clock must arrive 30 to 50 ps ahead of the B registers that drive its inputs.
 Every macro input needs 50 ps of hold, and the early clock takes that from the short B-stage paths

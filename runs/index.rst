@@ -356,3 +356,14 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 16 router violations after pass 10; sign-off's routing and drc fail, lvs passes
      - 104,729 placed cells, 16,788 um2; SIGNOFF FAIL with 23 passed (routing, drc, slack failed; clocks, electrical open)
      - `033 <033_trunk_rule.rst>`_
+   * - 034
+     - 5f2a6c2 (RTL of 988171b; sign-off at a76d21a)
+     - the region-burst mend from synthesis, SLVT tree buffers, detailed route (bounded at pass 10),
+       threshold swap, whole sign-off with --record
+     - -32.5 after the tree's repair, -17.2 at the global routes after their repair, -22.8 routed, -13.6 in sign-off after the swap
+     - -1.79 after the tree's repair, -0.28 at the global routes, -0.38 routed, -0.06 in sign-off
+     - sign-off +14.9 at SS, +0.3 at FF
+     - 0 after 4 extra iterations
+     - 22 router violations after pass 10; sign-off's routing and lvs fail, drc passes
+     - 106,734 placed cells, 16,976 um2; SIGNOFF FAIL with 23 passed (routing, lvs failed; slack, clocks, electrical open)
+     - `034 <034_region_bursts.rst>`_

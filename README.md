@@ -8,10 +8,10 @@ page request goes out, and is retried in arrival order when the page response ar
 level, `tsumebite_iommu`, in SystemVerilog, laid out on ASAP7 with M8 and M9 removed at 1.0 GHz, with
 21 SRAM macros.
 
-![Placement of run 032: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
+![Placement of run 034: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
 
-The picture shows the final database of run 032 (the mended RTL, after release 1.0, whose database is
-run 025's), and [runs/layout_routed.png](runs/layout_routed.png) shows its signal wires by layer. You can draw both for any routed database with `make layout-picture PICTURE_ODB=FILE`.
+The picture shows the final database of run 034 (the RTL with its four mends after release 1.0, whose
+database is run 025's), and [runs/layout_routed.png](runs/layout_routed.png) shows its signal wires by layer. You can draw both for any routed database with `make layout-picture PICTURE_ODB=FILE`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level contract
 [doc/interface.rst](doc/interface.rst), the review table [doc/design_review.rst](doc/design_review.rst),
@@ -34,50 +34,56 @@ the earlier RTL and a fault patch in `tests/cases/` that takes the mend out agai
 | during an invalidation's sweep every miss started a walk or context fetch of its own | a context fetch that starts after the start fills and takes merges, and a page walk that starts during the sweep takes merges until it ends and fills nothing | `sweep_merges` |
 
 The mends were reviewed from the requirements and the specification alone, and the review's findings
-are in [doc/design_review.rst](doc/design_review.rst) (R3-1 to R3-6). Its serious finding R3-1, a page
-walk of the sweep built from a context read before the start, is mended by the second half of the
-sweep row above. All 19 runs of `make -f tb/tb.mk bench` pass on the RTL, and each of the seven
-directed runs outside sign-off's twelve fails on its fault patch (`make -f tb/tb.mk bench-faults`).
-Sign-off's function checks on it (`signoff run signoff/tsumebite_iommu.toml --only
-lock,design,bench,coverage,mutants -j 2` at commit f5fe458, which is no sign-off and writes no record)
-pass: bench 16 of 16 items, 99.67% of lines (2,409 of 2,417), 98.96% of branches (860 of 869), and
-mutants 27 of 30 (90%) and 20 of 20 in control logic, the three survivors being those the
-specification explains. Run 032's whole sign-off (below) gives the same figures.
-Synthesis maps it to 84,758 cells and 20,471 flops (82,787 and 20,432 before the mends, the same flow).
+are in [doc/design_review.rst](doc/design_review.rst) (R3-1 to R3-6 for the first three, R4-1 to R4-6
+for the region-burst mend). Finding R3-1, a page walk of the sweep built from a context read before
+the start, is mended by the second half of the sweep row above. Finding R4-1, walks that start below
+level 3 while the walk cache has lost the level 3 entry and then read it one after another, is mended
+by a second walk cache probe of a withdrawn walk, and `region_bursts` ends with that case (999 cycles
+and one level 3 read; 4,030 cycles and 11 reads without the second probe). All 20 runs of
+`make -f tb/tb.mk bench` pass on the RTL, and each of the eight directed runs outside sign-off's twelve
+fails on its fault patch (`make -f tb/tb.mk bench-faults`). With 20-cycle table reads, 40 misses in 40
+2 MB regions of one 1 GB region now leave in 306 cycles with 12 reads outstanding, against 300 cycles
+for 40 different 1 GB regions (758 cycles and 3 reads before the mend).
+Sign-off's function checks on it (`signoff-function` and `signoff-mutants` of CI on commit 5f2a6c2, no
+sign-off) pass: bench 16 of 16 items, 99.68% of lines (2,455 of 2,463), 99.11% of branches (886 of
+894), and mutants 27 of 30 (90%) and 20 of 20 in control logic, the three survivors being those the
+specification explains. Run 034's whole sign-off (below) gives the same figures.
+Synthesis maps it to 87,079 cells and 20,530 flops (84,758 and 20,471 before the region-burst mend,
+82,787 and 20,432 before the mends, the same flow).
 
-**Layout.** Run 032 is the latest whole sign-off on record, and [runs/signoff.csv](runs/signoff.csv)
-and [signoff/pending](signoff/pending) come from it. It lays out the mended RTL: run 031's synthesis,
-placement and tree (`make global_route THREADS=13` at commit 55b72a8), the global routes of run 031's
-trial with setup repair of the worst fifth of the failing endpoints (the flow's global-route stage
-since commit a924f05), then `make route eco_vt finish THREADS=13` at commit 706544d. The router ended
-its bounded pass 10 with **no violation** after 1 h 48 min. Setup read -83.3 ps at SS routed (TNS
--20.2 ns) and -18.0 ps (TNS -0.07 ns) after the threshold swap, with hold met at both corners.
-Sign-off (`signoff run signoff/tsumebite_iommu.toml -j 13 --record` at commit d220d8b, 53 min) gave
-**SIGNOFF FAIL** with 25 checks passed, routing, lvs and drc among them, and three failed:
+**Layout.** Run 034 is the latest whole sign-off on record, and [runs/signoff.csv](runs/signoff.csv)
+and [signoff/pending](signoff/pending) come from it. It is what the flow on main builds: the RTL of
+commit 988171b laid out from synthesis with the flow of commit 5f2a6c2 (`make place`, `make cts`,
+`make global_route`, then `make route eco_vt finish THREADS=14`), whose tree stage since that commit
+builds the clock trees from SLVT buffers. The router ended its bounded pass 10 with 22 violations after
+44 minutes. Setup read -22.8 ps at SS routed (TNS -0.38 ns) and -1.7 ps after the threshold swap
+(OpenSTA). Sign-off (`signoff run signoff/tsumebite_iommu.toml -j 8 --record` in the checkout of
+commit a76d21a, 58 min) gave **SIGNOFF FAIL** with 23 checks passed, drc among them, and two failed:
 
-- slack: setup at SS misses by 2.4 ps at 3 of 42,306 endpoints (TNS -4.9 ps), an input path from
-  `prq_ready` to a fault-park slot state register whose gates are all SLVT already. Hold is met at
-  every corner (+0.4 ps at FF).
-- electrical: slew over the limit at 4 pins at SS and TT and 5 at FF, all on one clock trunk net (the
-  walk table's broadcast clock gate and three IOTLB macro clock buffers, 346 ps against 320 ps at SS).
-- clocks: clock slew 102.1 ps at 19 register clock pins at TT (at most 60), and port skew 72.9 ps at
-  SS, 58.5 at TT and 51.5 at FF (at most 50).
+- routing: the router's 22 markers (29 in sign-off's count, with 5 shorts), all at the east pin edge of
+  the walk cache's way 1 data macro and at IOTLB bank 2 way 0, where signal wires to the macro pins meet
+  the grid's M6 straps.
+- lvs: 2 shorts to VDD and VSS of walk cache data pins, among those markers.
 
-The project's own checks on its final database pass except the placed-cell margin (105,923 cells
-against at most 102,900) and the clock report (`clk` register skew 194.8 ps at SS against 40)
-([runs/032](runs/032_mended_rtl_routed.rst)).
+Three checks are open under the rows of signoff/pending:
 
-**Run 033** is the flow since commit bc33896: the tree stage gives its double-spacing rule to the 185
-clock nets ahead of the clock gates only, in place of 942 nets, 894 of them behind the gates. On run
-031's global routes most of the overflow lay in a few routing cells where those gated nets meet, and
-the router detoured the signal nets round them. From the same placement, the global routes read -14.4
-ps and TNS -0.36 ns at SS after their repair (run 032: -60.4 ps and -33.7 ns) after 3 extra iterations
-(11), the router took 47.5 minutes (1 h 48 min), and sign-off meets setup at SS for the first time
-(+2.8 ps). Its sign-off (`-j 15 --record` at commit 98dc324, its figures not kept) gave **SIGNOFF FAIL**
-with 23 checks passed, and fails more checks than run 032's: the router left 16 violations at its
-bound (routing, and drc at three of them), hold misses at the fault park's scan inputs by up to 5.5 ps
-at FF, and the clock slew misses at 52 pins ([runs/033](runs/033_trunk_rule.rst)). Run 032 therefore
-stays the record, and the table's run 032 column is of the flow before commit bc33896.
+- slack: setup at SS misses by 13.6 ps at 7 of 42,424 endpoints on the input path from `prq_ready` to
+  a fault-park slot state register. Hold is met at every corner (+14.9 / +9.7 / +0.3 ps).
+- clocks: port skew 62.0 ps at SS (met at TT and FF), clock slew 82.2 ps at 44 pins at TT.
+- electrical: slew over the limit at 35 pins at SS (signal nets, worst 348 ps against 320); load met.
+
+The clock report reads `clk` insertion 394.3 ps and register skew 126.2 ps at SS (run 032: 509.2 and
+194.8 ps) and `hclk` insertion 195.2 ps. The project's own checks on the final database pass except the
+placed-cell margin (106,734 cells against at most 102,900) and the clock report's targets
+([runs/034](runs/034_region_bursts.rst)).
+
+Run 034 therefore meets or betters run 028's and run 032's tree figures (insertion, skew, port skew, `hclk`
+insertion) and keeps hold met at every corner and drc clean, but ends worse than run 032 in placed
+cells, setup at SS (-13.6 against -2.4 ps), routing and lvs (22 markers against none) and the slew
+count (35 against 4 pins). An ECO on the routed database in a session of its own, to route the marked
+nets again and repair the last setup and hold misses, was tried and does not work in this flow yet
+(run 034's record); the flow has no such stage, and no ECO script or patch of an earlier layout is kept
+outside the flow.
 
 **Earlier layouts**, of the RTL before the mends unless said:
 
@@ -96,43 +102,51 @@ stays the record, and the table's run 032 column is of the flow before commit bc
   global-route stage bounded at 100 um (commit ce7a07c) and setup repair without an iteration limit
   (commit 55b72a8). Its global routes read far worse than run 030's (-170.6 ps and TNS -135.5 ns before
   their repair, against -136.7 ps and -49.5 ns) ([runs/031](runs/031_mended_rtl.rst)).
+- **Run 032** lays out the RTL of the first three mends with the flow before commit bc33896. Its router
+  ended with no violation, and its sign-off gave **SIGNOFF FAIL** with 25 checks passed, routing, lvs
+  and drc among them, and slack (-2.4 ps at SS), clocks and electrical (4 pins) failed
+  ([runs/032](runs/032_mended_rtl_routed.rst)). `make views` wrote its 15 views at commit 3abac93.
+- **Run 033** gives the tree's double-spacing rule to the clock nets ahead of the gates only (commit
+  bc33896). Setup at SS was met in sign-off (+2.8 ps), but the router left 16 violations and hold missed
+  by 5.5 ps at FF ([runs/033](runs/033_trunk_rule.rst)).
 
 The flow has, since the release, a threshold swap ECO on the routed database (stage `8_1_vt`,
 `flow/eco_vt.tcl`, run 029). The kit's LVT and SLVT cells share their outline and pins, so the stage
 swaps the cells of the failing setup paths and the drivers of the pins over the slew limit to SLVT
 without placing or routing anything again, keeping every cell with under 10 ps of hold slack at its
 outputs. The global-route stage's first slew repair buffers every net longer than 100 um (commit
-ce7a07c): in run 032 routing left 53 pins over the slew limit, against 691 in run 030.
+ce7a07c): in run 032 routing left 53 pins over the slew limit, against 691 in run 030, and in run 034
+198, which the swap took to 38 (OpenSTA).
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run. The table gives run 025's sign-off and own checks, and beside them those of run
-032, the latest whole sign-off on record, unless a row says otherwise. Run 025 is of the RTL before
-the mends, run 032 of the mended RTL.
+034, the latest whole sign-off on record, unless a row says otherwise. Run 025 is of the RTL before
+the mends, run 034 of the RTL with all four.
 
-| target | limit | release 1.0 (run 025) | run | run 032 (mended RTL) |
+| target | limit | release 1.0 (run 025) | run | run 034 (mended RTL) |
 |---|---|---|---|---|
 | hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | run 025 (sign-off) | 6 |
 | hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 025 (sign-off) | 2.000 |
-| testbench runs passing | every run | sign-off's bench 16 of 16 items (run 025); 16 of 16 in `make -f tb/tb.mk bench` (commit aab1c7f) | run 025, commit aab1c7f | sign-off's bench 16 of 16 items; 19 of 19 in `make -f tb/tb.mk bench` (commit f5fe458) |
-| line and branch coverage | 90% each | 99.66% of lines, 99.06% of branches | run 025 (sign-off) | 99.67% of lines, 98.96% of branches |
+| testbench runs passing | every run | sign-off's bench 16 of 16 items (run 025); 16 of 16 in `make -f tb/tb.mk bench` (commit aab1c7f) | run 025, commit aab1c7f | sign-off's bench 16 of 16 items; 20 of 20 in `make -f tb/tb.mk bench` (commit a76d21a) |
+| line and branch coverage | 90% each | 99.66% of lines, 99.06% of branches | run 025 (sign-off) | 99.68% of lines, 99.11% of branches |
 | mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) in run 025's sign-off; 90.0% (27 of 30), 100% (20 of 20) with the runs `response_match` and `replay_turns` (`signoff run --only mutants` on commit aab1c7f, after the release) | run 025, commit aab1c7f | 90.0% (27 of 30), 100% (20 of 20) |
 | outline | 3:2 at 56%, die at most 43,402 um2 | die 255.15 x 170.10 um (43,401 um2), core 251.91 x 167.94 um, 55.81% at the start | run 025 | as run 025, 56.27% at the start |
-| cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,766 synthesized, 102,869 placed in the final database | run 025 | 84,737 synthesized, 105,923 placed, 3,023 over the margin |
-| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -70.3 ps | run 019 (run 020's placement; run 025's place stage does not report it) | -76.3 ps (run 031's place stage) |
-| setup slack at SS after the tree and repair (placement parasitics) | 0 | -50.0 ps, TNS -6.5 ns | run 025 | -47.0 ps, TNS -2.28 ns (run 031) |
-| setup and hold at the global routes after their repair | 0 | setup -87.2 ps at SS (TNS -29.9 ns), hold +1.6 ps at SS and -62.1 ps at FF | run 025 | setup -60.4 ps at SS (TNS -33.7 ns), hold +4.8 ps at SS and +2.1 ps at FF |
-| setup slack after routing (sign-off) | 0 | -120.9 ps at SS, 1,606 of 42,228 endpoints, TNS -47.54 ns; met at TT (+89.4 ps) and FF (+154.9 ps) | run 025 | -2.4 ps at SS, 3 of 42,306 endpoints, TNS -4.9 ps, after the threshold swap (-83.3 ps routed, OpenSTA); met at TT (+111.1 ps) and FF (+172.5 ps) |
-| hold slack after routing (sign-off) | 0 | -13.2 ps at FF (112 endpoints, bank 1's lookup keys); +9.3 ps at SS and TT | run 025 | met at every corner: +7.6 ps at SS, +6.8 ps at TT, +0.4 ps at FF |
-| SLVT share | at most 25% | 2,989 of 102,869 cells (2.9%) | run 025 | 7,861 of 105,923 cells (7.4%) |
-| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 491.2 ps, 175.2 ps (with the macros 228.6 ps) | run 025 (`make clock-report`, extracted) | 509.2 ps, 194.8 ps (with the macros 229.1 ps) |
-| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 203.1 ps, 54.2 ps | run 025 | 205.5 ps, 52.1 ps |
-| global route overflow | 0 | 0 after 14 extra iterations, and 0 after the repair's incremental routing | run 025 | 0 after 11 extra iterations, and 0 after the repair's incremental routing |
-| router DRC | 0 | 27 after pass 10: 17 over the IOTLB macros of banks 2 and 3, 5 in the pending buffer's header-gate cluster | run 025 | 0 after pass 10 |
-| static IR drop (sign-off) | 3% | 2.52% (17.7 mV) on VDD at the east IOTLB column, 1.95% (13.7 mV) on VSS | run 025 | 2.83% (19.8 mV) on VDD at IOTLB bank 1, 2.07% (14.5 mV) on VSS |
-| sign-off routing, lvs, drc | clean | routing 26 rule markers, 9 shorts among them; lvs 5 shorts; drc passes in 94 of 468 windows | run 025 | routing and lvs pass; drc passes in 94 of 468 windows |
-| sign-off electrical and clocks | clean | slew at 1,156 pins at SS (worst 0.74 ns), 203 at TT, 78 at FF; load at 3 pins (48.3 fF against 46.1); clock slew 246.9 ps at 82 pins at TT; port skew 60.1 ps at SS, 52.5 at TT, 50.8 at FF | run 025 | slew at 4 pins at SS, 4 at TT, 5 at FF (worst 0.358 ns, all on one clock trunk net); no load over its limit; clock slew 102.1 ps at 19 pins at TT; port skew 72.9 ps at SS, 58.5 at TT, 51.5 at FF |
+| cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,766 synthesized, 102,869 placed in the final database | run 025 | 87,058 synthesized (sign-off's count), 106,734 placed, 3,834 over the margin |
+| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -70.3 ps | run 019 (run 020's placement; run 025's place stage does not report it) | -66.4 ps (run 034's place stage) |
+| setup slack at SS after the tree and repair (placement parasitics) | 0 | -50.0 ps, TNS -6.5 ns | run 025 | -32.5 ps, TNS -1.79 ns |
+| setup and hold at the global routes after their repair | 0 | setup -87.2 ps at SS (TNS -29.9 ns), hold +1.6 ps at SS and -62.1 ps at FF | run 025 | setup -17.2 ps at SS (TNS -0.28 ns), hold +13.6 ps at SS and -3.5 ps at FF |
+| setup slack after routing (sign-off) | 0 | -120.9 ps at SS, 1,606 of 42,228 endpoints, TNS -47.54 ns; met at TT (+89.4 ps) and FF (+154.9 ps) | run 025 | -13.6 ps at SS, 7 of 42,424 endpoints, TNS -62.2 ps, after the threshold swap (-22.8 ps routed, OpenSTA); met at TT (+101.4 ps) and FF (+166.5 ps) |
+| hold slack after routing (sign-off) | 0 | -13.2 ps at FF (112 endpoints, bank 1's lookup keys); +9.3 ps at SS and TT | run 025 | met at every corner: +14.9 ps at SS, +9.7 ps at TT, +0.3 ps at FF |
+| SLVT share | at most 25% | 2,989 of 102,869 cells (2.9%) | run 025 | 6,790 of 106,734 cells (6.4%), the tree's buffers among them |
+| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 491.2 ps, 175.2 ps (with the macros 228.6 ps) | run 025 (`make clock-report`, extracted) | 394.3 ps, 126.2 ps (with the macros 142.7 ps) |
+| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 203.1 ps, 54.2 ps | run 025 | 195.2 ps, 54.1 ps |
+| global route overflow | 0 | 0 after 14 extra iterations, and 0 after the repair's incremental routing | run 025 | 0 after 4 extra iterations, and 0 after the repair's incremental routing |
+| router DRC | 0 | 27 after pass 10: 17 over the IOTLB macros of banks 2 and 3, 5 in the pending buffer's header-gate cluster | run 025 | 22 after pass 10, at the pin edges of the walk cache's way 1 data macro and IOTLB bank 2 way 0 |
+| static IR drop (sign-off) | 3% | 2.52% (17.7 mV) on VDD at the east IOTLB column, 1.95% (13.7 mV) on VSS | run 025 | 2.84% (19.9 mV) on VDD at IOTLB bank 1, 2.43% (17.0 mV) on VSS |
+| sign-off routing, lvs, drc | clean | routing 26 rule markers, 9 shorts among them; lvs 5 shorts; drc passes in 94 of 468 windows | run 025 | routing 29 rule markers and 5 shorts; lvs 2 shorts; drc passes in 94 of 468 windows |
+| sign-off electrical and clocks | clean | slew at 1,156 pins at SS (worst 0.74 ns), 203 at TT, 78 at FF; load at 3 pins (48.3 fF against 46.1); clock slew 246.9 ps at 82 pins at TT; port skew 60.1 ps at SS, 52.5 at TT, 50.8 at FF | run 025 | slew at 35 pins at SS, 34 at TT, 37 at FF (worst 0.348 ns, signal nets); no load over its limit; clock slew 82.2 ps at 44 pins at TT; port skew 62.0 ps at SS, met at TT (47.8) and FF (40.8) |
 | sign-off structure, design, equiv, rtl, gatesim, crossings, sdc, power, macros, grid, placement, parasitics, corners, ir, drc | pass | every item passes | run 025 | every item passes |
-| power at TT on the workload (sign-off) | | 155.2 mW (macros 133.3 mW) | run 025 | 156.9 mW (macros 133.3 mW) |
+| power at TT on the workload (sign-off) | | 155.2 mW (macros 133.3 mW) | run 025 | 159.6 mW (macros 133.3 mW) |
 | own checks on the final database and the RTL | pass | on the final database, floorplan targets 13 of 13 (SLVT share, pin edges, routing layers, outline, utilization, placed cells), GDS layers and scan shift 16 of 16 chains pass, and the clock report fails (above); on the RTL, the four-state reset simulation, bench figures and merge check pass | run 025 | on the final database, floorplan targets 12 of 13 (placed cells over the margin), GDS layers and scan shift pass, and the clock report fails; on the RTL, the four-state reset simulation, bench figures and merge check pass |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
@@ -159,18 +173,19 @@ suggests a time limit on a loaded machine, though the check's log does not say s
   size of 98,000 placed cells and its breakdown by unit in the specification's size section.
 - Protocol models of the messages and of the stage T pipeline (`make model`, outside CI).
 - The whole RTL with its 21 macros, own macro models in `sim/`, and the self-checking testbench with
-  its reference model. Seven directed runs outside sign-off's twelve (`drain_park`, `slots_full`,
-  `response_match`, `replay_turns`, `slot_free`, `region_walks`, `sweep_merges`) and the merge case
-  inside the miss run are each seen to fail on a fault patch in `tests/cases/`. The fault run repeats
-  the cases of `response_match`, `replay_turns` and `slot_free`, the miss run those of `region_walks`,
-  and the inval run those of `sweep_merges`, so that sign-off's mutants meet them.
+  its reference model. Eight directed runs outside sign-off's twelve (`drain_park`, `slots_full`,
+  `response_match`, `replay_turns`, `slot_free`, `region_walks`, `region_bursts`, `sweep_merges`) and
+  the merge case inside the miss run are each seen to fail on a fault patch in `tests/cases/`. The
+  fault run repeats the cases of `response_match`, `replay_turns` and `slot_free`, the miss run those of
+  `region_walks` and `region_bursts`, and the inval run those of `sweep_merges`, so that sign-off's
+  mutants meet them.
 - The locked outline: 622 rows, the floorplan check's utilization item passes (55.81%), and the pad feed
   points of [signoff/tsumebite_iommu.sources.toml](signoff/tsumebite_iommu.sources.toml) are the 20 um
   array from (10, 10) um that the specification gives.
 - Static IR drop: with the grid of commits 9bf2783, 2ad005e and 66287c2, sign-off's ir check passes on
-  run 032 (2.83%, 19.8 mV, on VDD and 2.07% on VSS, against 3%).
-- Routing, LVS and DRC: on run 032 the router ends with no violation, and sign-off's routing, lvs and
-  drc checks pass (drc on the windows it draws, below).
+  run 034 (2.84%, 19.9 mV, on VDD and 2.43% on VSS, against 3%).
+- Hold at every corner and DRC on run 034 (drc on the windows it draws, below). Routing and LVS
+  passed on run 032, of the RTL before the region-burst mend, and fail on run 034 (Open).
 - Release 1.0 (commit 2ad005e, run 025): `make signoff` from a clean checkout with an empty build folder
   rebuilt the level to GDS, wrote the views and ran sign-off and the project's own checks.
 - Register names: synthesis maps the unpacked arrays to flops before the coarse passes, and sign-off's
@@ -195,26 +210,29 @@ the table above, each with a testbench case that fails without its mend. The out
 
 ### Open
 
-Run 032 misses the targets of its column above. Each miss stands in [signoff/pending](signoff/pending)
+Run 034 misses the targets of its column above. Each miss stands in [signoff/pending](signoff/pending)
 with its figure, cause and attempts, sign-off's under its own keys and the project's checks under keys
 without a colon.
 
-- Setup at SS misses by 2.4 ps at 3 endpoints, on input paths from `prq_ready` whose gates are all SLVT
-  already. A fix needs sizing with routing after the threshold swap, and no such ECO was tried on run
-  032's database. Routing an ECO on a routed database in a new session has been as slow as a first
-  routing here: the router's first pass worked through every region of the die, and a trial on run
-  028's database stopped with DRT-1231 on a pin of an untouched net.
-- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps (table), every macro
-  falls outside its 30 to 50 ps lead, clock slew misses at 19 pins at TT, port skew misses 50 ps by up
-  to 22.9 ps, and the slew of one trunk net (the walk table's broadcast clock gate and three IOTLB macro
-  clock buffers) misses the electrical limit at 4 to 5 pins. Since commit bc33896 the tree's
-  double-spacing rule stays off the nets behind the clock gates (run 033), which frees the global
-  routes, but the clock slew then misses at 52 pins against 19.
-- Routing and hold in run 033: the router left 16 violations at its bound of pass 10, and hold misses
-  by up to 5.5 ps at FF at scan inputs, since the global-route stage's hold repair left +2.4 ps
-  against its 10 ps margin and no stage repairs hold after routing. Neither was tried again.
-- Size: the mends cost 1,971 synthesized cells, and the final database holds 105,923 placed cells
-  against at most 102,900.
+- Routing and LVS: the router leaves 22 violations at its bound of pass 10, at the east pin edge of the
+  walk cache's way 1 data macro and at IOTLB bank 2 way 0, where signal wires to the macro pins meet
+  the grid's M6 straps, and two of its shorts to the supplies fail lvs. Run 032's router, on the RTL
+  before the region-burst mend and the flow before commit bc33896, left none; run 033's left 16 at the
+  same kind of places. Routing an ECO on a routed database in a new session does not work here yet:
+  on run 034's database the router stopped with DRT-1231 on a pin of an untouched scan-enable net, and
+  with that net's wires taken off its first pass routed the die again; the resizer stopped with
+  RSZ-0074 on nets read from the database (run 034's record).
+- Setup at SS misses by 13.6 ps at 7 endpoints, on input paths from `prq_ready` whose gates are SLVT;
+  OpenSTA reads -1.7 ps at one endpoint on the same database. A fix needs sizing with routing after the
+  threshold swap, which needs the ECO above.
+- Slew: 35 pins at SS over the limit on signal nets after the threshold swap (run 032: 4).
+- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps (394.3 and 126.2 ps),
+  `hclk` skew misses 40 ps (54.1 ps), every macro falls outside its 30 to 50 ps lead, clock slew misses
+  at 44 pins at TT (82.2 ps), and port skew misses 50 ps at SS (62.0 ps). The gated registers sit
+  behind the gate and three subtree levels, about 130 ps after the earliest ungated leaves.
+- Size: the mends cost 4,313 synthesized cells (87,079 against 82,766 at the release), and the
+  global-route stage's hold repair added 1,164 buffers on run 034 (14 on run 033); the final database
+  holds 106,734 placed cells against at most 102,900.
 - Review findings left open (doc/design_review.rst): a stream whose slot replays a long list holds
   its root port at ingress until the list has left (R3-3), and an invalidation's sweep stops
   translation on both ports while it runs (R3-5).
@@ -224,8 +242,8 @@ without a colon.
   specification's Walk entries), so a port that writes inside the walk's page in every cycle keeps the
   entry out of use; the pipeline model does not cover the extension, and no run measures its effect.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
-  in that mode (doc/integration.rst). `make views` wrote all 15 views of run 032 (commit 3abac93); run
-  033 has none.
+  in that mode (doc/integration.rst). `make views` wrote all 15 views of run 034 from its final database
+  (each mode and corner's model in a session of its own).
 - Mutants: sign-off's mutants catch 27 of 30 and 20 of 20. The three survivors change nothing at the
   ports, and the specification's verification plan gives the reason for each. That reason rests on
   reading the RTL and on simulation, not on a proof.
@@ -284,7 +302,9 @@ clone of commit 55b72a8 (the mended RTL and its flow) passed every step in 1,270
 beside run 031's flow, and a clean clone of commit 5f10034 in 1,467 s at `THREADS=3`, beside four
 trials of the global-route stage. A clean clone of commit 3abac93 (run 032's record) passed every step
 in 1,088 s at `THREADS=4`, beside run 033's global-route stage, and one of commit 8e56da2 (run 033's
-tree stage, which CI does not run) in 582 s at `THREADS=12`.
+tree stage, which CI does not run) in 582 s at `THREADS=12`. A clean clone of commit 5f2a6c2 (the
+region-burst mend and run 034's flow) passed every step in 1,584 s at `THREADS=3`, beside run 034's
+global-route stage: signoff-mutants 1,581 s, bench-directed 346 s, signoff-early 372 s.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
