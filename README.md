@@ -72,6 +72,10 @@ Three checks are open under the rows of signoff/pending:
 - clocks: port skew 62.0 ps at SS (met at TT and FF), clock slew 82.2 ps at 44 pins at TT.
 - electrical: slew over the limit at 35 pins at SS (signal nets, worst 348 ps against 320); load met.
 
+The pending rows for routing and lvs were written after that run. `signoff run
+signoff/tsumebite_iommu.toml --only lvs,routing,slack,clocks,electrical -j 8` on the same database at
+commit 79c06cd (no sign-off) finds all five checks open under the committed rows, none of them to remove.
+
 The clock report reads `clk` insertion 394.3 ps and register skew 126.2 ps at SS (run 032: 509.2 and
 194.8 ps) and `hclk` insertion 195.2 ps. The project's own checks on the final database pass except the
 placed-cell margin (106,734 cells against at most 102,900) and the clock report's targets
@@ -304,7 +308,9 @@ trials of the global-route stage. A clean clone of commit 3abac93 (run 032's rec
 in 1,088 s at `THREADS=4`, beside run 033's global-route stage, and one of commit 8e56da2 (run 033's
 tree stage, which CI does not run) in 582 s at `THREADS=12`. A clean clone of commit 5f2a6c2 (the
 region-burst mend and run 034's flow) passed every step in 1,584 s at `THREADS=3`, beside run 034's
-global-route stage: signoff-mutants 1,581 s, bench-directed 346 s, signoff-early 372 s.
+global-route stage: signoff-mutants 1,581 s, bench-directed 346 s, signoff-early 372 s. A clean clone
+of commit 79c06cd (run 034's record) passed every step in 886 s at `THREADS=7`, beside a partial
+sign-off.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
