@@ -31,6 +31,98 @@ set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M7 0.1
 
+# Take the M6 and M7 tracks beside the grid's straps out of the global routes. A strap of 0.288 um keeps
+# signal wires 0.072 um away, so the 0.16 um gaps inside a group of straps hold no wire, but the global
+# router counts tracks there: run 034's guides took signal nets along M6 inside the M6 groups at the walk
+# cache's and IOTLB's pin edges, and all 22 of the router's markers were M6 wires beside straps there and
+# the M4 pin wires below them. Each strap keeps a wire's centre as far away as its spacing asks, and the
+# straps' keep-outs are merged into bands: the global router adjusts only the cells that a region covers
+# whole, so a region for each strap, narrower than a cell, changed no capacity (a trial on run 034).
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+proc strap_bands {layer_name} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    # Each strap as {along_low along_high across_low across_high}
+    set boxes {}
+    set edges {}
+    foreach net {VDD VSS} {
+        foreach swire [[$::block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                set width [expr {min([$box getDX], [$box getDY])}]
+                if {$width < 0.2 * $::micron} continue
+                set keep [expr {[$layer getSpacing $width] + [$layer getWidth] / 2}]
+                if {$horizontal} {
+                    lappend boxes [list [$box xMin] [$box xMax] [expr {[$box yMin] - $keep}] [expr {[$box yMax] + $keep}]]
+                } else {
+                    lappend boxes [list [$box yMin] [$box yMax] [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}]]
+                }
+                lappend edges {*}[lrange [lindex $boxes end] 0 1]
+            }
+        }
+    }
+    # Between each pair of neighbouring strap ends, merge the keep-outs of the straps that span it
+    set edges [lsort -integer -unique $edges]
+    set bands {}
+    for {set k 0} {$k < [llength $edges] - 1} {incr k} {
+        set low [lindex $edges $k]
+        set high [lindex $edges [expr {$k + 1}]]
+        set spans {}
+        foreach box $boxes {
+            lassign $box a0 a1 b0 b1
+            if {$a0 <= $low && $a1 >= $high} {
+                lappend spans [list $b0 $b1]
+            }
+        }
+        set merged {}
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span b0 b1
+            if {[llength $merged] && $b0 <= [lindex $merged end 1]} {
+                lset merged end 1 [expr {max([lindex $merged end 1], $b1)}]
+            } else {
+                lappend merged [list $b0 $b1]
+            }
+        }
+        foreach span $merged {
+            lappend bands [list $low $high {*}$span]
+        }
+    }
+    # Join the pieces of a band that meet end to end
+    set joined {}
+    foreach band [lsort -integer -index 0 [lsort -integer -index 2 $bands]] {
+        lassign $band a0 a1 b0 b1
+        set found -1
+        for {set k [expr {[llength $joined] - 1}]} {$k >= 0} {incr k -1} {
+            lassign [lindex $joined $k] c0 c1 d0 d1
+            if {$c1 == $a0 && $d0 == $b0 && $d1 == $b1} {
+                set found $k
+                break
+            }
+        }
+        if {$found >= 0} {
+            lset joined $found 1 $a1
+        } else {
+            lappend joined $band
+        }
+    }
+    set regions {}
+    foreach band $joined {
+        lassign $band a0 a1 b0 b1
+        set region [expr {$horizontal ? [list $a0 $b0 $a1 $b1] : [list $b0 $a0 $b1 $a1]}]
+        lappend regions [lmap value $region {expr {double($value) / $::micron}}]
+    }
+    return $regions
+}
+set strap_regions 0
+foreach layer {M6 M7} {
+    foreach region [strap_bands $layer] {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+        incr strap_regions
+    }
+}
+puts "route: $strap_regions strap bands taken out of the M6 and M7 capacity"
+
 # Route globally
 tee -variable global_log "global_route -congestion_report_file $impl/reports/7_congestion.rpt -verbose"
 set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_log]
