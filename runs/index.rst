@@ -367,3 +367,14 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 22 router violations after pass 10; sign-off's routing and lvs fail, drc passes
      - 106,734 placed cells, 16,976 um2; SIGNOFF FAIL with 23 passed (routing, lvs failed; slack, clocks, electrical open)
      - `034 <034_region_bursts.rst>`_
+   * - 035
+     - b5157cb (RTL of 988171b; run 034's placement; not kept on main)
+     - strap bands out of the global routes' M6 and M7, no dummy loads, scan runs by clock arrival, swap
+       target 12 ps; from the tree stage to sign-off with --record (figures not kept)
+     - -30.2 after the tree's repair, -17.4 at the global routes after their repair, -40.5 routed, -10.5 in sign-off after the swap
+     - -1.27 after the tree's repair, -0.26 at the global routes, -2.12 routed, -0.02 in sign-off
+     - sign-off +20.5 at SS, +12.1 at TT, +2.9 at FF
+     - 0 after 5 extra iterations
+     - 38 router violations after pass 10; sign-off's routing, lvs and drc fail
+     - 104,862 placed cells; SIGNOFF FAIL with 22 passed (drc, clocks failed; routing, lvs, slack, electrical open)
+     - `035 <035_strap_bands_trial.rst>`_

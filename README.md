@@ -89,6 +89,16 @@ nets again and repair the last setup and hold misses, was tried and does not wor
 (run 034's record); the flow has no such stage, and no ECO script or patch of an earlier layout is kept
 outside the flow.
 
+**Run 035** (trial, not kept) took run 034's placement from the tree stage to sign-off with the flow of
+commit b5157cb: the global router's capacity taken out of the M6 and M7 strap groups, no dummy loads
+in the tree, the scan chains' clock leaves ordered by arrival within runs of 12, and the threshold
+swap aimed at 12 ps of setup slack. It ended with 104,862 placed cells and setup at SS of -10.5 ps at
+4 endpoints (run 034: 106,734 and -13.6 ps), but the router left 38 markers, again at the walk cache's
+and IOTLB's pin edges and now also in the logic, and sign-off failed drc (one M2 corner marker) and
+port skew at every corner, with 6 lvs shorts and 66 pins over the slew limit. The flow on main went
+back to commit 5f2a6c2's stages, so run 034 stays the layout of record
+([runs/035](runs/035_strap_bands_trial.rst)).
+
 **Earlier layouts**, of the RTL before the mends unless said:
 
 - **Run 025** built release 1.0: `make signoff THREADS=13 SIGNOFF_FLAGS="-j 13 --record"` in a clean
@@ -225,7 +235,9 @@ without a colon.
   same kind of places. Routing an ECO on a routed database in a new session does not work here yet:
   on run 034's database the router stopped with DRT-1231 on a pin of an untouched scan-enable net, and
   with that net's wires taken off its first pass routed the die again; the resizer stopped with
-  RSZ-0074 on nets read from the database (run 034's record).
+  RSZ-0074 on nets read from the database (run 034's record). Taking the straps' groups out of the global
+  router's M6 and M7 capacity (run 035) kept the global routes off them but not the markers, which come
+  from the detailed router's access to the pins under the straps.
 - Setup at SS misses by 13.6 ps at 7 endpoints, on input paths from `prq_ready` whose gates are SLVT;
   OpenSTA reads -1.7 ps at one endpoint on the same database. A fix needs sizing with routing after the
   threshold swap, which needs the ECO above.
@@ -236,7 +248,8 @@ without a colon.
   behind the gate and three subtree levels, about 130 ps after the earliest ungated leaves.
 - Size: the mends cost 4,313 synthesized cells (87,079 against 82,766 at the release), and the
   global-route stage's hold repair added 1,164 buffers on run 034 (14 on run 033); the final database
-  holds 106,734 placed cells against at most 102,900.
+  holds 106,734 placed cells against at most 102,900. Without the tree's dummy loads and with the scan leaves ordered
+  by arrival, run 035 held 104,862, at 7.4 ps more register skew.
 - Review findings left open (doc/design_review.rst): a stream whose slot replays a long list holds
   its root port at ingress until the list has left (R3-3), and an invalidation's sweep stops
   translation on both ports while it runs (R3-5).
