@@ -265,6 +265,11 @@ without a colon.
   ports, and the specification's verification plan gives the reason for each. That reason rests on
   reading the RTL and on simulation, not on a proof.
 - DRC: sign-off's deck runs on 94 of the die's 468 windows, so its pass covers a fifth of the die.
+- `make grid-drop` on run 034's placed database (`5_place.odb`) reads 18.9% of static drop on VSS at
+  the walk cache's way 1 tag macro, where the same command on run 034's final database reads 2.85% on
+  VDD and 2.63% on VSS and sign-off's ir check 2.84% and 2.43%. The grid's shapes over that macro are
+  the same in both databases; the cause was not found, so the estimate on a placed database is not to
+  be trusted until it is.
 - Release 1.0's `--release` run failed its rtl check where run 025's own sign-off passed it (above);
   the cause was not found.
 
