@@ -328,7 +328,8 @@ tree stage, which CI does not run) in 582 s at `THREADS=12`. A clean clone of co
 region-burst mend and run 034's flow) passed every step in 1,584 s at `THREADS=3`, beside run 034's
 global-route stage: signoff-mutants 1,581 s, bench-directed 346 s, signoff-early 372 s. A clean clone
 of commit 79c06cd (run 034's record) passed every step in 886 s at `THREADS=7`, beside a partial
-sign-off.
+sign-off. Clean clones of commits bc9da4c (run 035's record, the flow back at run 034's stages)
+and 4453586 passed every step in 472 s and 509 s at `THREADS=14`.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
