@@ -266,8 +266,9 @@ without a colon.
   reading the RTL and on simulation, not on a proof.
 - DRC: sign-off's deck runs on 94 of the die's 468 windows, so its pass covers a fifth of the die.
 - `make grid-drop` on run 034's placed database (`5_place.odb`) reads 18.9% of static drop on VSS at
-  the walk cache's way 1 tag macro, where the same command on run 034's final database reads 2.85% on
-  VDD and 2.63% on VSS and sign-off's ir check 2.84% and 2.43%. The grid's shapes over that macro are
+  the walk cache's way 1 tag macro (12.95% on VDD), where the same command on run 034's global-route
+  database reads 2.85% on VDD and 2.65% on VSS, on its final database 2.85% and 2.63%, and sign-off's
+  ir check 2.84% and 2.43%; on the tree database it stops on the tree's unconnected cells (PSM-0069). The grid's shapes over that macro are
   the same in both databases; the cause was not found, so the estimate on a placed database is not to
   be trusted until it is.
 - Release 1.0's `--release` run failed its rtl check where run 025's own sign-off passed it (above);
