@@ -103,6 +103,9 @@ puts "cts: [dict size $macro_clocks] macro clock pins taken off the clock net"
 # tree's buffers are SLVT because insertion delay and skew scale with the buffer delay: with LVT buffers
 # run 033's routed tree reached 540 ps at the latest register at SS and spread the registers over
 # 200 ps. They are about 2% of the cells, against the SLVT share of at most 25%.
+# The tree builder puts no dummy loads at the leaves: on run 034 they were 1,574 cells (556 buffers and
+# 1,018 inverters), 1.5% of the placed cells, to even out the leaf buffers' loads under a register skew
+# that the gated subtrees set (126.2 ps at SS).
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
@@ -114,7 +117,8 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -repair_clock_nets \
     -apply_ndr none \
-    -no_insertion_delay
+    -no_insertion_delay \
+    -dont_use_dummy_load
 report_cts -out_file $impl/reports/6_cts_tree.txt
 
 # Bring back the tree buffers that the tree builder moved off the macros to a far edge. Its buffer for the

@@ -89,7 +89,7 @@ set before "[slack_line before]\nslew over the limit at [slew_violations $impl/r
 puts $channel $before
 puts $before
 
-# Swap cells on the failing setup paths from LVT to SLVT. The kit's two flavours share each cell's
+# Swap cells on the setup paths under the target from LVT to SLVT. The kit's two flavours share each cell's
 # outline and pins and differ only in the implant, so the routed wires stay as they are and nothing is
 # placed or routed again. A cell whose outputs, or a register whose pins, have less than ECO_VT_HOLD_GUARD
 # ps of hold slack at either corner keeps its flavour, since the swap speeds up its short paths too. The SLVT share stays under
@@ -99,6 +99,10 @@ puts $before
 set hold_guard [expr {[info exists ::env(ECO_VT_HOLD_GUARD)] ? $::env(ECO_VT_HOLD_GUARD) : 10}]
 set share_limit [expr {[info exists ::env(ECO_VT_SHARE)] ? $::env(ECO_VT_SHARE) : 20}]
 set passes [expr {[info exists ::env(ECO_VT_PASSES)] ? $::env(ECO_VT_PASSES) : 6}]
+# Swap on the paths with less than ECO_VT_SETUP_TARGET ps of setup slack, not only the failing ones: on run
+# 034's swapped database sign-off read the worst setup path 11.9 ps worse than OpenSTA here (-13.6 against
+# -1.7 ps), and seven endpoints failing where OpenSTA saw one.
+set setup_target [expr {[info exists ::env(ECO_VT_SETUP_TARGET)] ? $::env(ECO_VT_SETUP_TARGET) : 12}]
 set db [ord::get_db]
 set cell_count [llength [$block getInsts]]
 set slvt_count 0
@@ -149,7 +153,7 @@ proc hold_slack_ps {inst} {
 set swapped 0
 set held 0
 for {set pass 1} {$pass <= $passes} {incr pass} {
-    set ends [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 \
+    set ends [find_timing_paths -path_delay max -sort_by_slack -slack_max $setup_target \
         -group_path_count 100000 -endpoint_path_count 1]
     if {[llength $ends] == 0} {
         break
@@ -188,7 +192,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         incr pass_swaps
     }
     incr swapped $pass_swaps
-    set line "pass $pass: [llength $ends] failing endpoints, $pass_swaps swaps, SLVT $slvt_count of $cell_count"
+    set line "pass $pass: [llength $ends] endpoints under $setup_target ps, $pass_swaps swaps, SLVT $slvt_count of $cell_count"
     puts $line
     puts $channel $line
     if {$pass_swaps == 0} {

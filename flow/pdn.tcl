@@ -64,7 +64,11 @@ set die [$block getDieArea]
 lassign [pad_span [expr {double([$die dx]) / $micron}]] first_column last_column
 lassign [pad_span [expr {double([$die dy]) / $micron}]] first_row last_row
 
+set m6_groups {}
 proc add_group {layer centre origin pitch pairs args} {
+    if {$layer eq "M6"} {
+        lappend ::m6_groups [list $centre $pairs [expr {"-number_of_straps" ni $args}]]
+    }
     for {set k 0} {$k < $pairs} {incr k} {
         set offset [expr {$::strap_pitch * ($k + 0.5)}]
         add_pdn_stripe -grid core -layer $layer -width $::strap_width -pitch $pitch -nets VDD \
@@ -177,6 +181,75 @@ foreach centre $m6_edges {
     bare $west [expr {$centre - $edge_half}] [expr {$centre + $edge_half}]
     puts [format "pdn: M6 edge group at %.2f um east of x = %.2f um" $centre [expr {double($west) / $micron}]]
 }
+
+# Thin the M6 groups where they cross an east-facing macro pin edge: from 1.5 um inside the macro to 1.5 um
+# outside it, every other strap of a group is cut over the span of the edge's pins. The macros' pins sit on
+# M4 at one edge. Where that edge faces east (the mirrored IOTLB way 0 and walk cache data macros), the nets
+# that leave the pins climb to M6 at the edge, and the router's markers of runs 033 to 035 lay there, M6
+# wires and cuts beside the straps, whose 0.16 um gaps hold no wire; with every other strap cut, each gap
+# holds seven M6 tracks. No marker lay at a west-facing pin edge. The groups keep their middle pair and every second pair across:
+# cutting all but the middle pair instead raised the drop estimate on the grid alone from 2.79% to 4.37%,
+# since the macros east of the last pad column draw their current through these crossings.
+set pin_strips {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pin_low ""
+    set pin_high ""
+    set west 0
+    set east 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$box xMin]} {
+            incr west
+        } elseif {[$pin xMax] == [$box xMax]} {
+            incr east
+        } else {
+            error "pdn: a pin of [$inst getName] lies on neither side edge"
+        }
+        set pin_low [expr {$pin_low eq "" ? [$pin yMin] : min($pin_low, [$pin yMin])}]
+        set pin_high [expr {$pin_high eq "" ? [$pin yMax] : max($pin_high, [$pin yMax])}]
+    }
+    if {$west && $east} {
+        error "pdn: [$inst getName] has pins on both side edges"
+    }
+    if {!$east} continue
+    set low [expr {[$box xMax] - round(1.5 * $micron)}]
+    set high [expr {[$box xMax] + round(1.5 * $micron)}]
+    lappend pin_strips [list [$inst getName] $low $high $pin_low $pin_high]
+}
+set thinned 0
+foreach strip $pin_strips {
+    lassign $strip name low high pin_low pin_high
+    set cut 0
+    foreach group $m6_groups {
+        lassign $group centre pairs repeat
+        set centres [list $centre]
+        if {$repeat} {
+            set centres {}
+            for {set row $centre} {$row < $core_y1 + $pad_pitch} {set row [expr {$row + $pad_pitch}]} {
+                lappend centres $row
+            }
+        }
+        foreach row $centres {
+            for {set k 1} {$k < $pairs} {incr k 2} {
+                foreach side {-1 1} {
+                    set y [expr {$row + $side * $strap_pitch * ($k + 0.5)}]
+                    set y0 [expr {round(($y - $strap_width / 2) * $micron)}]
+                    set y1 [expr {round(($y + $strap_width / 2) * $micron)}]
+                    if {$y1 <= $pin_low || $y0 >= $pin_high} continue
+                    lappend band_obstructions [odb::dbObstruction_create $block $m6 $low $y0 $high $y1]
+                    incr cut
+                }
+            }
+        }
+    }
+    incr thinned $cut
+    puts [format "pdn: %d M6 straps cut from x = %.2f to %.2f um at the pin edge of %s" $cut \
+        [expr {double($low) / $micron}] [expr {double($high) / $micron}] $name]
+}
+puts "pdn: $thinned M6 strap pieces cut at [llength $pin_strips] east-facing macro pin edges"
 
 # Join the layers. The V6 bars get a pitch of 0.08 um, because pdngen packs them 34 nm apart and the
 # V6 spacing rule wants 45 nm.

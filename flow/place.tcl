@@ -25,8 +25,58 @@ set_dont_use $::env(DONT_USE)
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 
+# Then share the tie cells: in each square of tie_bin um, the first tie cell of a kind takes the loads of
+# the others, up to tie_loads of them, and the others go. A tie net then spans at most a square's
+# diagonal. One cell a load was 393 TIELO cells in run 034 (repair_tie_fanout -max_fanout shares none).
+set tie_bin 12.0
+set tie_loads 12
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach master {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L} {
+    set keepers {}
+    set before 0
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        incr before
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        lassign [$inst getLocation] x y
+        set key [list [expr {int($x / ($tie_bin * $micron))}] [expr {int($y / ($tie_bin * $micron))}]]
+        if {[dict exists $keepers $key]} {
+            lassign [dict get $keepers $key] keeper_net count
+            if {$count + [llength $loads] <= $tie_loads} {
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $keeper_net
+                }
+                dict set keepers $key [list $keeper_net [expr {$count + [llength $loads]}]]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+                continue
+            }
+        }
+        dict set keepers $key [list $net [llength $loads]]
+    }
+    puts "place: $master, $before cells, $removed of them removed by sharing in squares of $tie_bin um"
+}
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
+# Hold every net to 50 loads. Placement's buffers left nets of up to 76 loads, and in run 034 one of them
+# (74 loads) passed the global-route stage's slew repair and routed to 348 ps at its far loads (limit 320).
+set_max_fanout 50 [current_design]
 set start [clock seconds]
 repair_design
 puts "place: repair_design took [expr {[clock seconds] - $start}] s"

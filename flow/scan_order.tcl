@@ -62,6 +62,7 @@ proc remove_unloaded {net} {
 set removed 0
 set renamed 0
 set links 0
+set scan_window 12
 for {set k 0} {$k < 16} {incr k} {
     set input [$block findBTerm "scan_in\[$k\]"]
     set output [$block findBTerm "scan_out\[$k\]"]
@@ -94,6 +95,37 @@ for {set k 0} {$k < 16} {incr k} {
         incr index
     }
     set keyed [lsort -real -index 0 [lsort -index 1 [lsort -integer -index 2 $keyed]]]
+
+    # Within each run of scan_window leaves in that order, put the leaves in the order of their clock
+    # arrival at the fast corner, latest first. A shift path between two leaves then needs no hold
+    # buffer unless the next leaf's clock comes later, which leaves one such step in each run instead of
+    # about every other step, and the runs keep the chain local. Run 034's tree gave 3,934 steps between
+    # leaves, and 1,417 of its hold buffers drove a scan input.
+    set leaf_entries {}
+    set leaf_order {}
+    foreach entry $keyed {
+        set leaf [lindex $entry 1]
+        if {![dict exists $leaf_entries $leaf]} {
+            lappend leaf_order $leaf
+        }
+        dict lappend leaf_entries $leaf $entry
+    }
+    set reordered {}
+    for {set first 0} {$first < [llength $leaf_order]} {incr first $scan_window} {
+        set run {}
+        foreach leaf [lrange $leaf_order $first [expr {$first + $scan_window - 1}]] {
+            set flop [lindex [dict get $leaf_entries $leaf] 0 3]
+            set arrival [clock_arrival [sta::find_pin [$flop getName]/CLK] fast]
+            if {$arrival eq ""} {
+                error "scan order: no clock arrival at [$flop getName]/CLK"
+            }
+            lappend run [list $arrival $leaf]
+        }
+        foreach item [lsort -real -decreasing -index 0 $run] {
+            lappend reordered {*}[dict get $leaf_entries [lindex $item 1]]
+        }
+    }
+    set keyed $reordered
 
     # Stitch again in the new order, and remove the buffers that served only the old order
     set old_nets {}
