@@ -52,7 +52,7 @@ Synthesis maps it to 87,079 cells and 20,530 flops (84,758 and 20,471 before the
 82,787 and 20,432 before the mends, the same flow).
 
 **Layout.** Run 034 is the latest whole sign-off on record, and [runs/signoff.csv](runs/signoff.csv)
-and [signoff/pending](signoff/pending) come from it. It is what the flow on main builds: the RTL of
+and [signoff/pending](signoff/pending) come from it. It is the last finished layout: the RTL of
 commit 988171b laid out from synthesis with the flow of commit 5f2a6c2 (`make place`, `make cts`,
 `make global_route`, then `make route eco_vt finish THREADS=14`), whose tree stage since that commit
 builds the clock trees from SLVT buffers. The router ended its bounded pass 10 with 22 violations after
@@ -98,6 +98,15 @@ and IOTLB's pin edges and now also in the logic, and sign-off failed drc (one M2
 port skew at every corner, with 6 lvs shorts and 66 pins over the slew limit. The flow on main went
 back to commit 5f2a6c2's stages, so run 034 stays the layout of record
 ([runs/035](runs/035_strap_bands_trial.rst)).
+
+**Run 036** lays out the same RTL from synthesis with the flow on main since commit 430cf37, which is
+commit 5f2a6c2's flow with five changes: every other M6 strap cut over a 3 um strip at the east-facing
+pin edges of the IOTLB way 0 and walk cache data macros, where the markers of runs 034 and 035 lay; tie
+cells shared in squares of 12 um; nets held to 50 loads in the placement repair; and run 035's tree
+without dummy loads, scan leaves by arrival and swap target of 12 ps. After the global-route stage it
+holds 104,314 placed cells (run 034: 106,734), with setup at SS -23.9 ps and hold at FF -0.3 ps on the
+estimate, and no overflow. Its detailed routing and sign-off had not finished at commit 430cf37, so its
+figures are not in the table below.
 
 **Earlier layouts**, of the RTL before the mends unless said:
 
