@@ -79,12 +79,12 @@ ECO_VT ?= 1
 # placer's repair buffers, so that CI can check the database of this stage
 CI_PLACE ?= 0
 
-# Detailed routing: the router ends with its pass 10 (eleven passes, counted from 0) in the routing and
-# ECO stages, so that a pass of the flow ends within a working session. On the frozen RTL run 018's router,
-# without a bound, left 48 violations after pass 10 and 47 after pass 11, and was stopped in pass 12 after
-# 5 h 7 min. Run 020 ended at 17 violations after pass 10 in 3 h 11 min on
-# 14 threads. The ECO's own routing takes up what the bound leaves. Empty leaves the router's own limit.
-DROUTE_END_ITER ?= 10
+# Detailed routing: the router ends with its pass 20 at the latest (21 passes, counted from 0), so that a
+# pass of the flow ends within a working session. On the frozen RTL run 018's router, without a bound,
+# left 48 violations after pass 10 and 47 after pass 11, and was stopped in pass 12 after 5 h 7 min.
+# Run 036 had 6 violations after pass 10 and none after pass 12, in 70 minutes on 8 threads. Empty
+# leaves the router's own limit.
+DROUTE_END_ITER ?= 20
 
 # Constraints by mode
 SDC_FUNC := constraints/func.sdc

@@ -378,3 +378,14 @@ is the standard-cell area as reported by the placer (macros aside) unless the ro
      - 38 router violations after pass 10; sign-off's routing, lvs and drc fail
      - 104,862 placed cells; SIGNOFF FAIL with 22 passed (drc, clocks failed; routing, lvs, slack, electrical open)
      - `035 <035_strap_bands_trial.rst>`_
+   * - 036
+     - 430cf37 (RTL of 988171b; router bound at pass 20, the default since this run; sign-off in the checkout of the commit of its record)
+     - M6 straps thinned at the east-facing macro pin edges, shared tie cells, fanout bound, run 035's tree
+       and swap target; from synthesis to sign-off with --record
+     - -42.3 after the tree's repair, -13.0 at the global routes after their repair, -45.2 routed, -6.2 in sign-off after the swap
+     - -2.10 after the tree's repair, -0.31 at the global routes, -1.81 routed, -0.01 in sign-off
+     - sign-off +16.9 at SS, +8.2 at TT, -5.1 at FF (14 endpoints)
+     - 0 after 4 extra iterations
+     - 0 router violations after pass 12 (6 after pass 10); sign-off's routing, lvs and drc pass
+     - 104,348 placed cells, 16,719 um2; SIGNOFF OPEN with 25 passed (slack, clocks, electrical open)
+     - `036 <036_pin_edge_straps.rst>`_

@@ -8,9 +8,9 @@ page request goes out, and is retried in arrival order when the page response ar
 level, `tsumebite_iommu`, in SystemVerilog, laid out on ASAP7 with M8 and M9 removed at 1.0 GHz, with
 21 SRAM macros.
 
-![Placement of run 034: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
+![Placement of run 036: macros by unit, cells coloured by top-level unit, pins by edge](runs/layout.png)
 
-The picture shows the final database of run 034 (the RTL with its four mends after release 1.0, whose
+The picture shows the final database of run 036 (the RTL with its four mends after release 1.0, whose
 database is run 025's), and [runs/layout_routed.png](runs/layout_routed.png) shows its signal wires by layer. You can draw both for any routed database with `make layout-picture PICTURE_ODB=FILE`.
 
 The specification is [doc/specification.rst](doc/specification.rst), the port-level contract
@@ -51,125 +51,86 @@ specification explains. Run 034's whole sign-off (below) gives the same figures.
 Synthesis maps it to 87,079 cells and 20,530 flops (84,758 and 20,471 before the region-burst mend,
 82,787 and 20,432 before the mends, the same flow).
 
-**Layout.** Run 034 is the latest whole sign-off on record, and [runs/signoff.csv](runs/signoff.csv)
-and [signoff/pending](signoff/pending) come from it. It is the last finished layout: the RTL of
-commit 988171b laid out from synthesis with the flow of commit 5f2a6c2 (`make place`, `make cts`,
-`make global_route`, then `make route eco_vt finish THREADS=14`), whose tree stage since that commit
-builds the clock trees from SLVT buffers. The router ended its bounded pass 10 with 22 violations after
-44 minutes. Setup read -22.8 ps at SS routed (TNS -0.38 ns) and -1.7 ps after the threshold swap
-(OpenSTA). Sign-off (`signoff run signoff/tsumebite_iommu.toml -j 8 --record` in the checkout of
-commit a76d21a, 58 min) gave **SIGNOFF FAIL** with 23 checks passed, drc among them, and two failed:
+**Layout.** Run 036 is the layout of record and the latest whole sign-off, and
+[runs/signoff.csv](runs/signoff.csv) and [signoff/pending](signoff/pending) come from it. It lays out
+the RTL of commit 988171b from synthesis with the flow of commit 430cf37, the router bounded at its pass
+20 (the flow's default since this layout): `make finish THREADS=7` to the global routes, then the routing,
+threshold swap and finish stages at `THREADS=8 DROUTE_END_ITER=20`
+([runs/036](runs/036_pin_edge_straps.rst)). Against run 034's flow, the grid cuts every other M6 strap
+of each group over a 3 um strip at the ten east-facing pin edges of the IOTLB way 0 and walk cache data
+macros, placement shares tie cells in squares of 12 um and holds nets to 50 loads, the tree has no
+dummy loads, the scan chains' clock leaves run by arrival, and the threshold swap aims at 12 ps of setup
+slack.
 
-- routing: the router's 22 markers (29 in sign-off's count, with 5 shorts), all at the east pin edge of
-  the walk cache's way 1 data macro and at IOTLB bank 2 way 0, where signal wires to the macro pins meet
-  the grid's M6 straps.
-- lvs: 2 shorts to VDD and VSS of walk cache data pins, among those markers.
+The router ended with no violation after pass 12 (6 after pass 10), and from pass 5 on none of its
+markers lay at a macro pin edge. Sign-off (`signoff run signoff/tsumebite_iommu.toml -j 14 --record` in
+the checkout of the commit that brought this layout, before its README and run record were written,
+40 minutes) gave **SIGNOFF OPEN**, not signed off: 25 checks passed, routing, lvs and drc among them,
+and three are open under the rows of signoff/pending:
 
-Three checks are open under the rows of signoff/pending:
+- slack: hold at FF misses by 5.1 ps at 14 of 42,330 endpoints, from pipe 1's `hold_q` registers to
+  its `t_result_q` registers (run 034 met hold at every corner); setup at SS misses by 6.2 ps at 3 of
+  42,424 endpoints on the input path from `prq_ready` to the fault park's slot state registers.
+- clocks: port skew 63.7 ps at SS (met at TT and FF), clock slew 75.7 ps at 23 pins at TT.
+- electrical: one pin over the slew limit at SS (321 ps against 320), in both modes.
 
-- slack: setup at SS misses by 13.6 ps at 7 of 42,424 endpoints on the input path from `prq_ready` to
-  a fault-park slot state register. Hold is met at every corner (+14.9 / +9.7 / +0.3 ps).
-- clocks: port skew 62.0 ps at SS (met at TT and FF), clock slew 82.2 ps at 44 pins at TT.
-- electrical: slew over the limit at 35 pins at SS (signal nets, worst 348 ps against 320); load met.
+Routing (no marker, no short), lvs (no short, no open) and drc pass, and static drop is 2.87% on VDD
+and 2.47% on VSS. The project's
+own checks on the final database pass except the placed-cell margin (104,348 cells against at most
+102,900) and the clock report's targets (`clk` insertion 401.7 ps and register skew 134.8 ps, `hclk`
+195.7 and 55.8 ps, at SS).
 
-The pending rows for routing and lvs were written after that run. `signoff run
-signoff/tsumebite_iommu.toml --only lvs,routing,slack,clocks,electrical -j 8` on the same database at
-commit 79c06cd (no sign-off) finds all five checks open under the committed rows, none of them to remove.
+Against the misses stated before this layout (run 028's, and each figure that run 032 or run 034
+improved), run 036 is as good or better in routing and lvs (clean, as run 032) and the slew count (1
+pin against 4), and better than run 034 but not run 032 in setup at SS (-6.2 ps against -13.6 and -2.4)
+and clock slew at TT (23 pins against 44 and 19). It is worse in hold at FF (-5.1 ps, where run 034 met
+it), placed cells (104,348 against run 028's 103,650, though fewer than run 034's 106,734), `clk`
+insertion and register skew (401.7 and 134.8 ps against 394.3 and 126.2), `hclk` skew (55.8 ps against
+52.1) and port skew at SS (63.7 ps against 62.0). The tree has no dummy loads in this flow (1,574 cells
+in run 034); run 035, the same tree flow on run 034's placement, read 7.4 ps more register skew than
+run 034. Two trials toward these figures, delay cells ahead of early
+port registers and a hold mend by tree-buffer swaps on the routed database, made them worse and are
+not in the flow (run 036's record).
 
-The clock report reads `clk` insertion 394.3 ps and register skew 126.2 ps at SS (run 032: 509.2 and
-194.8 ps) and `hclk` insertion 195.2 ps. The project's own checks on the final database pass except the
-placed-cell margin (106,734 cells against at most 102,900) and the clock report's targets
-([runs/034](runs/034_region_bursts.rst)).
-
-Run 034 therefore meets or betters run 028's and run 032's tree figures (insertion, skew, port skew, `hclk`
-insertion) and keeps hold met at every corner and drc clean, but ends worse than run 032 in placed
-cells, setup at SS (-13.6 against -2.4 ps), routing and lvs (22 markers against none) and the slew
-count (35 against 4 pins). An ECO on the routed database in a session of its own, to route the marked
-nets again and repair the last setup and hold misses, was tried and does not work in this flow yet
-(run 034's record); the flow has no such stage, and no ECO script or patch of an earlier layout is kept
-outside the flow.
-
-**Run 035** (trial, not kept) took run 034's placement from the tree stage to sign-off with the flow of
-commit b5157cb: the global router's capacity taken out of the M6 and M7 strap groups, no dummy loads
-in the tree, the scan chains' clock leaves ordered by arrival within runs of 12, and the threshold
-swap aimed at 12 ps of setup slack. It ended with 104,862 placed cells and setup at SS of -10.5 ps at
-4 endpoints (run 034: 106,734 and -13.6 ps), but the router left 38 markers, again at the walk cache's
-and IOTLB's pin edges and now also in the logic, and sign-off failed drc (one M2 corner marker) and
-port skew at every corner, with 6 lvs shorts and 66 pins over the slew limit. The flow on main went
-back to commit 5f2a6c2's stages, so run 034 stays the layout of record
-([runs/035](runs/035_strap_bands_trial.rst)).
-
-**Run 036** lays out the same RTL from synthesis with the flow on main since commit 430cf37, which is
-commit 5f2a6c2's flow with five changes: every other M6 strap cut over a 3 um strip at the east-facing
-pin edges of the IOTLB way 0 and walk cache data macros, where the markers of runs 034 and 035 lay; tie
-cells shared in squares of 12 um; nets held to 50 loads in the placement repair; and run 035's tree
-without dummy loads, scan leaves by arrival and swap target of 12 ps. After the global-route stage it
-holds 104,314 placed cells (run 034: 106,734), with setup at SS -23.9 ps and hold at FF -0.3 ps on the
-estimate, and no overflow. Its detailed routing and sign-off had not finished at commit 430cf37, so its
-figures are not in the table below.
-
-**Earlier layouts**, of the RTL before the mends unless said:
-
-- **Run 025** built release 1.0: `make signoff THREADS=13 SIGNOFF_FLAGS="-j 13 --record"` in a clean
-  checkout of commit 2ad005e, from synthesis to the 15 hand-off views. Its sign-off gave **SIGNOFF
-  FAIL** with 23 checks passed and routing, lvs, slack, clocks and electrical failed
-  ([runs/025](runs/025_release_candidate.rst)). The `--release` run on the same database is reported
-  below the table.
-- **Run 028** routes run 027's tree (tree buffers moved back to their loads, commit 78cc408) and runs
-  the threshold swap ECO (commit ca0c927). Its sign-off gave **SIGNOFF FAIL** with 23 checks passed and
-  routing (61 markers, 19 shorts over the IOTLB macros), lvs, slack (-63.9 ps), clocks and electrical
-  (607 pins over the slew limit at SS) failed ([runs/028](runs/028_tree_buffers_routed.rst)).
-- **Run 030** moves the grid's M6 quarter groups off the third IOTLB column (commit 66287c2), which took
-  the router from 62 violations to 17 and sign-off's lvs to a pass ([runs/030](runs/030_grid_m6_iotlb.rst)).
-- **Run 031** lays out the mended RTL to the global routes, with the first slew repair of the
-  global-route stage bounded at 100 um (commit ce7a07c) and setup repair without an iteration limit
-  (commit 55b72a8). Its global routes read far worse than run 030's (-170.6 ps and TNS -135.5 ns before
-  their repair, against -136.7 ps and -49.5 ns) ([runs/031](runs/031_mended_rtl.rst)).
-- **Run 032** lays out the RTL of the first three mends with the flow before commit bc33896. Its router
-  ended with no violation, and its sign-off gave **SIGNOFF FAIL** with 25 checks passed, routing, lvs
-  and drc among them, and slack (-2.4 ps at SS), clocks and electrical (4 pins) failed
-  ([runs/032](runs/032_mended_rtl_routed.rst)). `make views` wrote its 15 views at commit 3abac93.
-- **Run 033** gives the tree's double-spacing rule to the clock nets ahead of the gates only (commit
-  bc33896). Setup at SS was met in sign-off (+2.8 ps), but the router left 16 violations and hold missed
-  by 5.5 ps at FF ([runs/033](runs/033_trunk_rule.rst)).
+The earlier layouts, from release 1.0's run 025 to run 035, are in the runs table of
+[runs/index.rst](runs/index.rst), each with its record.
 
 The flow has, since the release, a threshold swap ECO on the routed database (stage `8_1_vt`,
-`flow/eco_vt.tcl`, run 029). The kit's LVT and SLVT cells share their outline and pins, so the stage
-swaps the cells of the failing setup paths and the drivers of the pins over the slew limit to SLVT
+`flow/eco_vt.tcl`). The kit's LVT and SLVT cells share their outline and pins, so the stage swaps the
+cells of the paths under 12 ps of setup slack and the drivers of the pins over the slew limit to SLVT
 without placing or routing anything again, keeping every cell with under 10 ps of hold slack at its
-outputs. The global-route stage's first slew repair buffers every net longer than 100 um (commit
-ce7a07c): in run 032 routing left 53 pins over the slew limit, against 691 in run 030, and in run 034
-198, which the swap took to 38 (OpenSTA).
+outputs. In run 036 it took the routed setup at SS in OpenSTA from -45.2 to +7.8 ps and the pins over the
+slew limit from 65 to 1.
 
 Each figure names the run that gave it, and the runs table in [runs/index.rst](runs/index.rst) gives the
 commit of each run. The table gives run 025's sign-off and own checks, and beside them those of run
-034, the latest whole sign-off on record, unless a row says otherwise. Run 025 is of the RTL before
-the mends, run 034 of the RTL with all four.
+036, the latest whole sign-off on record, unless a row says otherwise. Run 025 is of the RTL before
+the mends, run 036 of the RTL with all four.
 
-| target | limit | release 1.0 (run 025) | run | run 034 (mended RTL) |
+| target | limit | release 1.0 (run 025) | run | run 036 (mended RTL) |
 |---|---|---|---|---|
 | hit latency (bench `FIGURE hit_latency_cycles`) | at most 8 cycles | 6 | run 025 (sign-off) | 6 |
 | hit throughput (bench `FIGURE hit_translations_per_cycle`) | 2.0 | 2.000 | run 025 (sign-off) | 2.000 |
-| testbench runs passing | every run | sign-off's bench 16 of 16 items (run 025); 16 of 16 in `make -f tb/tb.mk bench` (commit aab1c7f) | run 025, commit aab1c7f | sign-off's bench 16 of 16 items; 20 of 20 in `make -f tb/tb.mk bench` (commit a76d21a) |
+| testbench runs passing | every run | sign-off's bench 16 of 16 items (run 025); 16 of 16 in `make -f tb/tb.mk bench` (commit aab1c7f) | run 025, commit aab1c7f | sign-off's bench 16 of 16 items; 20 of 20 in `make -f tb/tb.mk bench` (commit a76d21a, the same RTL) |
 | line and branch coverage | 90% each | 99.66% of lines, 99.06% of branches | run 025 (sign-off) | 99.68% of lines, 99.11% of branches |
 | mutants caught | 85% all, 70% control | 86.7% (26 of 30), 95% (19 of 20) in run 025's sign-off; 90.0% (27 of 30), 100% (20 of 20) with the runs `response_match` and `replay_turns` (`signoff run --only mutants` on commit aab1c7f, after the release) | run 025, commit aab1c7f | 90.0% (27 of 30), 100% (20 of 20) |
 | outline | 3:2 at 56%, die at most 43,402 um2 | die 255.15 x 170.10 um (43,401 um2), core 251.91 x 167.94 um, 55.81% at the start | run 025 | as run 025, 56.27% at the start |
-| cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,766 synthesized, 102,869 placed in the final database | run 025 | 87,058 synthesized (sign-off's count), 106,734 placed, 3,834 over the margin |
-| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -70.3 ps | run 019 (run 020's placement; run 025's place stage does not report it) | -66.4 ps (run 034's place stage) |
-| setup slack at SS after the tree and repair (placement parasitics) | 0 | -50.0 ps, TNS -6.5 ns | run 025 | -32.5 ps, TNS -1.79 ns |
-| setup and hold at the global routes after their repair | 0 | setup -87.2 ps at SS (TNS -29.9 ns), hold +1.6 ps at SS and -62.1 ps at FF | run 025 | setup -17.2 ps at SS (TNS -0.28 ns), hold +13.6 ps at SS and -3.5 ps at FF |
-| setup slack after routing (sign-off) | 0 | -120.9 ps at SS, 1,606 of 42,228 endpoints, TNS -47.54 ns; met at TT (+89.4 ps) and FF (+154.9 ps) | run 025 | -13.6 ps at SS, 7 of 42,424 endpoints, TNS -62.2 ps, after the threshold swap (-22.8 ps routed, OpenSTA); met at TT (+101.4 ps) and FF (+166.5 ps) |
-| hold slack after routing (sign-off) | 0 | -13.2 ps at FF (112 endpoints, bank 1's lookup keys); +9.3 ps at SS and TT | run 025 | met at every corner: +14.9 ps at SS, +9.7 ps at TT, +0.3 ps at FF |
-| SLVT share | at most 25% | 2,989 of 102,869 cells (2.9%) | run 025 | 6,790 of 106,734 cells (6.4%), the tree's buffers among them |
-| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 491.2 ps, 175.2 ps (with the macros 228.6 ps) | run 025 (`make clock-report`, extracted) | 394.3 ps, 126.2 ps (with the macros 142.7 ps) |
-| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 203.1 ps, 54.2 ps | run 025 | 195.2 ps, 54.1 ps |
+| cells | planned 98,000 placed within 5% (the requirements estimated about 50,000) | 82,766 synthesized, 102,869 placed in the final database | run 025 | 87,058 synthesized (sign-off's count), 104,348 placed, 1,448 over the margin |
+| placed setup slack at SS on `clk` (ideal clocks) | no worse than -50 ps | -70.3 ps | run 019 (run 020's placement; run 025's place stage does not report it) | -66.4 ps (run 036's place stage) |
+| setup slack at SS after the tree and repair (placement parasitics) | 0 | -50.0 ps, TNS -6.5 ns | run 025 | -42.3 ps, TNS -2.10 ns |
+| setup and hold at the global routes after their repair | 0 | setup -87.2 ps at SS (TNS -29.9 ns), hold +1.6 ps at SS and -62.1 ps at FF | run 025 | setup -13.0 ps at SS (TNS -0.31 ns), hold +16.7 ps at SS and -0.3 ps at FF |
+| setup slack after routing (sign-off) | 0 | -120.9 ps at SS, 1,606 of 42,228 endpoints, TNS -47.54 ns; met at TT (+89.4 ps) and FF (+154.9 ps) | run 025 | -6.2 ps at SS, 3 of 42,424 endpoints, TNS -12.5 ps, after the threshold swap (-45.2 ps routed, OpenSTA); met at TT (+111.8 ps) and FF (+172.3 ps) |
+| hold slack after routing (sign-off) | 0 | -13.2 ps at FF (112 endpoints, bank 1's lookup keys); +9.3 ps at SS and TT | run 025 | -5.1 ps at FF (14 of 42,330 endpoints, pipe 1's `hold_q` to `t_result_q`); +16.9 ps at SS, +8.2 ps at TT |
+| SLVT share | at most 25% | 2,989 of 102,869 cells (2.9%) | run 025 | 7,464 of 104,348 cells (7.2%), the tree's buffers among them |
+| `clk` insertion delay and skew at SS (registers) | 350 ps, 40 ps | 491.2 ps, 175.2 ps (with the macros 228.6 ps) | run 025 (`make clock-report`, extracted) | 401.7 ps, 134.8 ps (with the macros 154.5 ps) |
+| `hclk` insertion delay and skew at SS | 200 ps, 40 ps | 203.1 ps, 54.2 ps | run 025 | 195.7 ps, 55.8 ps |
 | global route overflow | 0 | 0 after 14 extra iterations, and 0 after the repair's incremental routing | run 025 | 0 after 4 extra iterations, and 0 after the repair's incremental routing |
-| router DRC | 0 | 27 after pass 10: 17 over the IOTLB macros of banks 2 and 3, 5 in the pending buffer's header-gate cluster | run 025 | 22 after pass 10, at the pin edges of the walk cache's way 1 data macro and IOTLB bank 2 way 0 |
-| static IR drop (sign-off) | 3% | 2.52% (17.7 mV) on VDD at the east IOTLB column, 1.95% (13.7 mV) on VSS | run 025 | 2.84% (19.9 mV) on VDD at IOTLB bank 1, 2.43% (17.0 mV) on VSS |
-| sign-off routing, lvs, drc | clean | routing 26 rule markers, 9 shorts among them; lvs 5 shorts; drc passes in 94 of 468 windows | run 025 | routing 29 rule markers and 5 shorts; lvs 2 shorts; drc passes in 94 of 468 windows |
-| sign-off electrical and clocks | clean | slew at 1,156 pins at SS (worst 0.74 ns), 203 at TT, 78 at FF; load at 3 pins (48.3 fF against 46.1); clock slew 246.9 ps at 82 pins at TT; port skew 60.1 ps at SS, 52.5 at TT, 50.8 at FF | run 025 | slew at 35 pins at SS, 34 at TT, 37 at FF (worst 0.348 ns, signal nets); no load over its limit; clock slew 82.2 ps at 44 pins at TT; port skew 62.0 ps at SS, met at TT (47.8) and FF (40.8) |
+| router DRC | 0 | 27 after pass 10: 17 over the IOTLB macros of banks 2 and 3, 5 in the pending buffer's header-gate cluster | run 025 | 0 after pass 12 (6 after pass 10, none at a macro pin edge) |
+| static IR drop (sign-off) | 3% | 2.52% (17.7 mV) on VDD at the east IOTLB column, 1.95% (13.7 mV) on VSS | run 025 | 2.87% (20.1 mV) on VDD at IOTLB bank 1 way 1 data, 2.47% (17.3 mV) on VSS |
+| sign-off routing, lvs, drc | clean | routing 26 rule markers, 9 shorts among them; lvs 5 shorts; drc passes in 94 of 468 windows | run 025 | routing passes (no marker, no short); lvs passes; drc passes in 94 of 468 windows |
+| sign-off electrical and clocks | clean | slew at 1,156 pins at SS (worst 0.74 ns), 203 at TT, 78 at FF; load at 3 pins (48.3 fF against 46.1); clock slew 246.9 ps at 82 pins at TT; port skew 60.1 ps at SS, 52.5 at TT, 50.8 at FF | run 025 | slew at 1 pin at SS (0.321 ns, in both modes), none at TT and FF; no load over its limit; clock slew 75.7 ps at 23 pins at TT; port skew 63.7 ps at SS, met at TT (48.7) and FF (42.1) |
 | sign-off structure, design, equiv, rtl, gatesim, crossings, sdc, power, macros, grid, placement, parasitics, corners, ir, drc | pass | every item passes | run 025 | every item passes |
-| power at TT on the workload (sign-off) | | 155.2 mW (macros 133.3 mW) | run 025 | 159.6 mW (macros 133.3 mW) |
+| power at TT on the workload (sign-off) | | 155.2 mW (macros 133.3 mW) | run 025 | 157.7 mW |
 | own checks on the final database and the RTL | pass | on the final database, floorplan targets 13 of 13 (SLVT share, pin edges, routing layers, outline, utilization, placed cells), GDS layers and scan shift 16 of 16 chains pass, and the clock report fails (above); on the RTL, the four-state reset simulation, bench figures and merge check pass | run 025 | on the final database, floorplan targets 12 of 13 (placed cells over the margin), GDS layers and scan shift pass, and the clock report fails; on the RTL, the four-state reset simulation, bench figures and merge check pass |
 
 Figures that rest on the fakeram macros' typical-only views are estimates.
@@ -206,9 +167,10 @@ suggests a time limit on a loaded machine, though the check's log does not say s
   points of [signoff/tsumebite_iommu.sources.toml](signoff/tsumebite_iommu.sources.toml) are the 20 um
   array from (10, 10) um that the specification gives.
 - Static IR drop: with the grid of commits 9bf2783, 2ad005e and 66287c2, sign-off's ir check passes on
-  run 034 (2.84%, 19.9 mV, on VDD and 2.43% on VSS, against 3%).
-- Hold at every corner and DRC on run 034 (drc on the windows it draws, below). Routing and LVS
-  passed on run 032, of the RTL before the region-burst mend, and fail on run 034 (Open).
+  run 036 (2.87%, 20.1 mV, on VDD and 2.47% on VSS, against 3%), with every other M6 strap cut at the
+  east-facing macro pin edges.
+- Routing, LVS and DRC on run 036 (drc on the windows it draws, below): the router's markers at the
+  macro pin edges, with their shorts to the supplies in runs 034 and 035, are gone.
 - Release 1.0 (commit 2ad005e, run 025): `make signoff` from a clean checkout with an empty build folder
   rebuilt the level to GDS, wrote the views and ran sign-off and the project's own checks.
 - Register names: synthesis maps the unpacked arrays to flops before the coarse passes, and sign-off's
@@ -233,32 +195,29 @@ the table above, each with a testbench case that fails without its mend. The out
 
 ### Open
 
-Run 034 misses the targets of its column above. Each miss stands in [signoff/pending](signoff/pending)
+Run 036 misses the targets of its column above. Each miss stands in [signoff/pending](signoff/pending)
 with its figure, cause and attempts, sign-off's under its own keys and the project's checks under keys
 without a colon.
 
-- Routing and LVS: the router leaves 22 violations at its bound of pass 10, at the east pin edge of the
-  walk cache's way 1 data macro and at IOTLB bank 2 way 0, where signal wires to the macro pins meet
-  the grid's M6 straps, and two of its shorts to the supplies fail lvs. Run 032's router, on the RTL
-  before the region-burst mend and the flow before commit bc33896, left none; run 033's left 16 at the
-  same kind of places. Routing an ECO on a routed database in a new session does not work here yet:
-  on run 034's database the router stopped with DRT-1231 on a pin of an untouched scan-enable net, and
-  with that net's wires taken off its first pass routed the die again; the resizer stopped with
-  RSZ-0074 on nets read from the database (run 034's record). Taking the straps' groups out of the global
-  router's M6 and M7 capacity (run 035) kept the global routes off them but not the markers, which come
-  from the detailed router's access to the pins under the straps.
-- Setup at SS misses by 13.6 ps at 7 endpoints, on input paths from `prq_ready` whose gates are SLVT;
-  OpenSTA reads -1.7 ps at one endpoint on the same database. A fix needs sizing with routing after the
-  threshold swap, which needs the ECO above.
-- Slew: 35 pins at SS over the limit on signal nets after the threshold swap (run 032: 4).
-- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps (394.3 and 126.2 ps),
-  `hclk` skew misses 40 ps (54.1 ps), every macro falls outside its 30 to 50 ps lead, clock slew misses
-  at 44 pins at TT (82.2 ps), and port skew misses 50 ps at SS (62.0 ps). The gated registers sit
-  behind the gate and three subtree levels, about 130 ps after the earliest ungated leaves.
-- Size: the mends cost 4,313 synthesized cells (87,079 against 82,766 at the release), and the
-  global-route stage's hold repair added 1,164 buffers on run 034 (14 on run 033); the final database
-  holds 106,734 placed cells against at most 102,900. Without the tree's dummy loads and with the scan leaves ordered
-  by arrival, run 035 held 104,862, at 7.4 ps more register skew.
+- Hold at FF misses by 5.1 ps at 14 endpoints, pipe 1's `hold_q` to `t_result_q` registers, where the
+  capture leaf came out of routing later than the global routes' estimate; the paths hold a delay cell
+  and LVT gates already. Run 034 met hold at every corner. Mending it needs delay cells with routing on
+  the routed database, and no ECO in a session of its own works in this flow yet: on run 034's database
+  the router stopped with DRT-1231 on a pin of an untouched scan-enable net and then routed the die
+  again, and the resizer stopped with RSZ-0074 (run 034's record); swapping launch-side tree buffers to
+  LVT made hold and setup worse (run 036's record).
+- Setup at SS misses by 6.2 ps at 3 endpoints, on input paths from `prq_ready` to the fault park's
+  slot state registers, which are clocked about 60 ps before the mean arrival that the port budget
+  counts from; OpenSTA reads +7.8 ps on the same database (run 032: -2.4 ps).
+- Slew: one pin at SS over the limit (321 ps against 320), in both modes.
+- Clock tree: insertion delay and skew miss the specification's 350 and 40 ps (401.7 and 134.8 ps),
+  `hclk` skew misses 40 ps (55.8 ps), 17 of the 21 macros lie outside their 30 to 50 ps lead at the
+  tree stage, clock slew misses at 23 pins at TT (75.7 ps), and port skew misses 50 ps at SS (63.7 ps).
+  The gated registers sit behind the gate and three subtree levels. Run 034, whose tree had dummy
+  loads, read 126.2 ps of register skew and 62.0 ps of port skew.
+- Size: the mends cost 4,313 synthesized cells (87,079 against 82,766 at the release); global
+  placement's timing-driven repair adds 8,970 buffers, the tree 2,953, and the hold repairs 2,863
+  delay cells. The final database holds 104,348 placed cells against at most 102,900 (run 028: 103,650).
 - Review findings left open (doc/design_review.rst): a stream whose slot replays a long list holds
   its root port at ingress until the list has left (R3-3), and an invalidation's sweep stops
   translation on both ports while it runs (R3-5).
@@ -268,8 +227,8 @@ without a colon.
   specification's Walk entries), so a port that writes inside the walk's page in every cycle keeps the
   entry out of use; the pipeline model does not cover the extension, and no run measures its effect.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
-  in that mode (doc/integration.rst). `make views` wrote all 15 views of run 034 from its final database
-  (each mode and corner's model in a session of its own).
+  in that mode (doc/integration.rst). `make views` writes all 15 views from a final database (each mode
+  and corner's model in a session of its own); it wrote run 034's in full.
 - Mutants: sign-off's mutants catch 27 of 30 and 20 of 20. The three survivors change nothing at the
   ports, and the specification's verification plan gives the reason for each. That reason rests on
   reading the RTL and on simulation, not on a proof.
@@ -311,35 +270,8 @@ It runs its steps side by side on `THREADS` cores (all of them by default), each
 | flow-checks | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, and their faults | 187 s |
 | floorplan-faults | the floorplan check on its bad databases | 188 s |
 
-The mutants are the longest step, so more cores shorten CI most there. A clean clone of commit 7f3081b
-passed every step in 1,509 s at `THREADS=10`, beside a 4-thread global-routing run. A clean clone of
-commit 838011a passed every step in 1,150 s at `THREADS=6`, beside a 9-thread run of the flow (run 019):
-flow 587 s, signoff-early 378 s, signoff-mutants 768 s, floorplan-faults 171 s.
-A clean clone of commit 278e99b (the flow of run 020 with the tie-cell change of commit caf750c, and
-run 020's pending rows) passed every step in 1,063 s at `THREADS=8`, beside a 6-thread ECO trial:
-flow 636 s, signoff-mutants 610 s, signoff-function 293 s, scan-shift 221 s, floorplan-checks 206 s,
-signoff-early 202 s, bench-directed 177 s, floorplan-faults 153 s, flow-checks 63 s. A clean clone of
-commit 89db9ea passed every step in 933 s at `THREADS=12`. A clean clone of commit fcbef92 passed every step in 1,237 s at
-`THREADS=6`, beside run 021's 13-thread routing and two 1- and 2-thread trials. A clean clone of commit 2ad005e passed every step in
-1,862 s at `THREADS=4`, beside run 025's 13-thread flow and run 021's sign-off: signoff-mutants 1,232 s on
-2 cores, flow 866 s, signoff-early 494 s, signoff-function 392 s, scan-shift 308 s. A clean clone of commit 0f19381 (with
-the runs `response_match` and `replay_turns`) passed every step in 2,176 s at `THREADS=3`, beside run
-025's 13-thread routing. A clean clone of commit 89f99bf passed every step in 1,142 s at `THREADS=8`, beside run 025's
-views. A clean clone of commit c226862 (with the threshold swap stage) passed every step in
-1,570 s at `THREADS=4`, beside run 028's 13-thread routing. A clean clone of commit 64c5f2e (run 028's record) passed every step
-in 1,325 s at `THREADS=12`. A clean clone of commit 9522523 (run 030's grid and global-route stage)
-passed every step in 3,413 s at `THREADS=2`, beside run 030's 13-thread routing. A clean clone of commit b7da62a
-passed every step in 3,453 s at `THREADS=2`, beside run 030's last stages and partial sign-off. A clean
-clone of commit 55b72a8 (the mended RTL and its flow) passed every step in 1,270 s at `THREADS=3`,
-beside run 031's flow, and a clean clone of commit 5f10034 in 1,467 s at `THREADS=3`, beside four
-trials of the global-route stage. A clean clone of commit 3abac93 (run 032's record) passed every step
-in 1,088 s at `THREADS=4`, beside run 033's global-route stage, and one of commit 8e56da2 (run 033's
-tree stage, which CI does not run) in 582 s at `THREADS=12`. A clean clone of commit 5f2a6c2 (the
-region-burst mend and run 034's flow) passed every step in 1,584 s at `THREADS=3`, beside run 034's
-global-route stage: signoff-mutants 1,581 s, bench-directed 346 s, signoff-early 372 s. A clean clone
-of commit 79c06cd (run 034's record) passed every step in 886 s at `THREADS=7`, beside a partial
-sign-off. Clean clones of commits bc9da4c (run 035's record, the flow back at run 034's stages)
-and 4453586 passed every step in 472 s and 509 s at `THREADS=14`.
+The mutants are the longest step, so more cores shorten CI most there. A clean clone of commit 1132536
+passed every step in 2,172 s at `THREADS=3`, beside run 036's routing on another machine.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
@@ -354,7 +286,7 @@ from the feed points), `make layout-picture PICTURE_ODB=FILE`.
 final database and on the RTL. `make own-checks-fault` runs each of those checks and the flow checks on the bad inputs
 that each must refuse, and `KEEP` names databases that it must take as they are. `SETUP_REPAIR=0` leaves
 setup repair out of the timing repair and ECO stages, for a trial of the later stages on a netlist that
-misses setup by far. `DROUTE_END_ITER` (10 by default) bounds the router's passes
+misses setup by far. `DROUTE_END_ITER` (20 by default) bounds the router's passes
 in the router's runs of the routing stage, `ECO_REPAIR=0` (the default) makes the routing stage only
 report the routed database's extracted slack and take it as `8_eco.odb`, `ECO_REPAIR=1` runs the ECO in
 the routing session, and `ECO_SETUP=0` keeps it to hold. `SIGNOFF_FLAGS` passes options to the sign-off
