@@ -355,6 +355,9 @@ own timing did not follow the swaps of tree buffers (the threshold swap's commen
 mismatch for its swaps of long nets' drivers); the cause was not looked into, and the trial was not
 kept.
 
+``make views THREADS=4`` then wrote all 15 views from the final database (each mode and corner's model
+in a session of its own).
+
 Left open
 ---------
 

@@ -47,7 +47,7 @@ for 40 different 1 GB regions (758 cycles and 3 reads before the mend).
 Sign-off's function checks on it (`signoff-function` and `signoff-mutants` of CI on commit 5f2a6c2, no
 sign-off) pass: bench 16 of 16 items, 99.68% of lines (2,455 of 2,463), 99.11% of branches (886 of
 894), and mutants 27 of 30 (90%) and 20 of 20 in control logic, the three survivors being those the
-specification explains. Run 034's whole sign-off (below) gives the same figures.
+specification explains. Run 036's whole sign-off (below) gives the same figures.
 Synthesis maps it to 87,079 cells and 20,530 flops (84,758 and 20,471 before the region-burst mend,
 82,787 and 20,432 before the mends, the same flow).
 
@@ -227,8 +227,8 @@ without a colon.
   specification's Walk entries), so a port that writes inside the walk's page in every cycle keeps the
   entry out of use; the pipeline model does not cover the extension, and no run measures its effect.
 - The shift-mode Liberty models lack arcs through the gated registers, which OpenSTA leaves unclocked
-  in that mode (doc/integration.rst). `make views` writes all 15 views from a final database (each mode
-  and corner's model in a session of its own); it wrote run 034's in full.
+  in that mode (doc/integration.rst). `make views` wrote all 15 views of run 036 from its final database
+  (each mode and corner's model in a session of its own).
 - Mutants: sign-off's mutants catch 27 of 30 and 20 of 20. The three survivors change nothing at the
   ports, and the specification's verification plan gives the reason for each. That reason rests on
   reading the RTL and on simulation, not on a proof.
@@ -270,8 +270,9 @@ It runs its steps side by side on `THREADS` cores (all of them by default), each
 | flow-checks | unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies, and their faults | 187 s |
 | floorplan-faults | the floorplan check on its bad databases | 188 s |
 
-The mutants are the longest step, so more cores shorten CI most there. A clean clone of commit 1132536
-passed every step in 2,172 s at `THREADS=3`, beside run 036's routing on another machine.
+The mutants are the longest step, so more cores shorten CI most there. A clean clone of commit 3eb52a5
+(run 036's record) passed every step in 723 s at `THREADS=10`, beside `make views` on run 036: flow
+442 s, signoff-mutants 416 s, bench-directed 394 s, signoff-function 234 s.
 
 Other targets: `make synth floorplan pdn scan global_place place cts repair global_route route eco finish views`
 (stages, each with its database in `build/impl/`), `make -f tb/tb.mk bench` (every testbench run),
